@@ -46,7 +46,7 @@ module kdt_bank
     .read_data    (macro_data)
   );
 
-  // read register, taken every cycle; only the cycle after a read is used
+  // read register, loaded every cycle and used only after a read
   always_ff @(posedge clk) begin
     read_data <= macro_data;
   end

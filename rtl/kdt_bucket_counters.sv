@@ -6,16 +6,16 @@ module kdt_bucket_counters
   input  logic                     test_enable,
   input  logic                     clear,
 
-  // count inputs
+  // count inputs, one-hot buckets
   input  logic                     count_enable,
   input  logic                     lane0_valid,
-  input  digit_t                   lane0_digit,
+  input  bucket_select_t           lane0_bucket,
   input  logic                     lane1_valid,
-  input  digit_t                   lane1_digit,
+  input  bucket_select_t           lane1_bucket,
 
-  // offset reads
-  input  digit_t                   read_digit0,
-  input  digit_t                   read_digit1,
+  // offset reads, one-hot buckets
+  input  bucket_select_t           read_bucket0,
+  input  bucket_select_t           read_bucket1,
   input  logic                     same_bucket,
   output logic [ADDRESS_WIDTH-1:0] lane0_offset,
   output logic [ADDRESS_WIDTH-1:0] lane1_offset,
@@ -28,12 +28,12 @@ module kdt_bucket_counters
   input  group_t                   write_counts
 );
 
-  count_t             counts [BUCKETS];
-  logic [BUCKETS-1:0] hit0;
-  logic [BUCKETS-1:0] hit1;
-  count_t             lane0_count;
-  count_t             lane1_count;
-  logic               counter_clk;
+  count_t                   counts [BUCKETS];
+  logic [BUCKETS-1:0]       hit0;
+  logic [BUCKETS-1:0]       hit1;
+  logic [ADDRESS_WIDTH-1:0] lane0_count;
+  logic [ADDRESS_WIDTH-1:0] lane1_count;
+  logic                     counter_clk;
 
   kdt_clock_gate gate (
     .clk         (clk),
@@ -42,13 +42,8 @@ module kdt_bucket_counters
     .gated_clk   (counter_clk)
   );
 
-  // lane decode
-  always_comb begin
-    for (int i = 0; i < BUCKETS; i++) begin
-      hit0[i] = count_enable & lane0_valid & (lane0_digit == digit_t'(i));
-      hit1[i] = count_enable & lane1_valid & (lane1_digit == digit_t'(i));
-    end
-  end
+  assign hit0 = {BUCKETS{count_enable & lane0_valid}} & lane0_bucket;
+  assign hit1 = {BUCKETS{count_enable & lane1_valid}} & lane1_bucket;
 
   // increment and write back, two records of one bucket add 2
   always_ff @(posedge counter_clk) begin
@@ -65,11 +60,19 @@ module kdt_bucket_counters
     end
   end
 
-  // offsets of valid records stay below 1,024; lane 1 takes o + 1 in a shared bucket
-  assign lane0_count = counts[read_digit0];
-  assign lane1_count = counts[read_digit1];
-  assign lane0_offset = lane0_count[ADDRESS_WIDTH-1:0];
-  assign lane1_offset = lane1_count[ADDRESS_WIDTH-1:0] + {9'd0, same_bucket};
+  // the top count bit is not read, since offsets of valid records stay below 1,024
+  always_comb begin
+    lane0_count = '0;
+    lane1_count = '0;
+    for (int i = 0; i < BUCKETS; i++) begin
+      lane0_count = lane0_count | ({ADDRESS_WIDTH{read_bucket0[i]}} & counts[i][ADDRESS_WIDTH-1:0]);
+      lane1_count = lane1_count | ({ADDRESS_WIDTH{read_bucket1[i]}} & counts[i][ADDRESS_WIDTH-1:0]);
+    end
+  end
+
+  // lane 1 takes o + 1 in a shared bucket
+  assign lane0_offset = lane0_count;
+  assign lane1_offset = lane1_count + {9'd0, same_bucket};
 
   assign read_counts = {counts[{read_group, 2'd3}], counts[{read_group, 2'd2}], counts[{read_group, 2'd1}], counts[{read_group, 2'd0}]};
 

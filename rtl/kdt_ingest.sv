@@ -233,6 +233,8 @@ module kdt_ingest
   end
 
   // record assembly and bank steering
+  mask_t                 skew_mask0;
+  mask_t                 skew_mask1;
   logic [CODE_WIDTH-1:0] code0;
   logic [CODE_WIDTH-1:0] code1;
   record_t               record0;
@@ -245,8 +247,14 @@ module kdt_ingest
   assign record0 = point_record(code0, quantized_intensity[0], {quantized_pair, 1'b0});
   assign record1 = point_record(code1, quantized_intensity[1], {quantized_pair, 1'b1});
   assign fill_row = quantized_pair[8:1];
-  assign skew = row_skew(fill_row, mask0, mask1);
+  assign skew = row_skew(fill_row, skew_mask0, skew_mask1);
   assign bank0 = {quantized_pair[0] ^ skew[1], skew[0]};
+
+  // local copy of the tile's masks, settled before the first record is steered
+  always_ff @(posedge clk) begin
+    skew_mask0 <= mask0;
+    skew_mask1 <= mask1;
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

@@ -40,6 +40,7 @@ package kdt_pkg;
   typedef logic [DIGIT_WIDTH-1:0] digit_t;
   typedef logic [ROW_WIDTH-1:0] mask_t;
   typedef logic [4*COUNT_WIDTH-1:0] group_t;
+  typedef logic [BUCKETS-1:0] bucket_select_t;
 
   function automatic int index_width(input int depth);
     int width;
@@ -53,6 +54,10 @@ package kdt_pkg;
   // bank skew of a row, bit 1 under mask 1 and bit 0 under mask 0
   function automatic logic [1:0] row_skew(input row_t row, input mask_t mask0, input mask_t mask1);
     return {^(row & mask1), ^(row & mask0)};
+  endfunction
+
+  function automatic bucket_select_t bucket_decode(input digit_t digit);
+    return bucket_select_t'(1) << digit;
   endfunction
 
   function automatic record_t point_record(input logic [CODE_WIDTH-1:0] code, input logic [INTENSITY_WIDTH-1:0] intensity, input logic [INDEX_WIDTH-1:0] index);

@@ -63,6 +63,8 @@ module kdt_scatter
   logic [2:0]    set0_digit_select;
   logic [2:0]    set1_digit_select;
   logic          read_set;
+  mask_t         skew_mask0;
+  mask_t         skew_mask1;
   logic          set0_pass_lanes;
   logic          pass_done_next;
   logic          emit_done_next;
@@ -85,9 +87,9 @@ module kdt_scatter
       pair_count <= pair_pointer_t'((point_count + 11'd1) >> 1);
       last_pair <= pair_pointer_t'((point_count - 11'd1) >> 1);
       odd_tile <= point_count[0];
-    end
-    if (pass_start | emit_start) begin
       read_set <= source_set;
+      skew_mask0 <= mask0;
+      skew_mask1 <= mask1;
     end
     if (pass_start) begin
       offsets_in_set1 <= pass_index[0];
@@ -112,7 +114,7 @@ module kdt_scatter
   assign hold_effective = (pass_mode & hold) | (emit_mode & emitter_hold);
   assign issue = (pass_mode | emit_mode) & ~hold_effective & (read_pointer != pair_count);
   assign issue_row = read_pointer[8:1];
-  assign issue_skew = row_skew(issue_row, mask0, mask1);
+  assign issue_skew = row_skew(issue_row, skew_mask0, skew_mask1);
   assign issue_bank = {read_pointer[0] ^ issue_skew[1], issue_skew[0]};
   assign accept = flight_valid[3] & ~hold_effective;
 
@@ -153,24 +155,24 @@ module kdt_scatter
     flight_bank[3] <= flight_bank[2];
   end
 
-  // stage 3, lane registers with this pass's digits
-  logic     lane_clk;
-  logic     lane_valid;
-  record_t  lane0;
-  record_t  lane1;
-  payload_t select0;
-  payload_t select1;
-  logic     last_odd;
-  digit_t   set0_digit0;
-  digit_t   set0_digit1;
-  digit_t   set1_digit0;
-  digit_t   set1_digit1;
-  logic     set0_same;
-  logic     set1_same;
-  digit_t   pick00;
-  digit_t   pick01;
-  digit_t   pick10;
-  digit_t   pick11;
+  // stage 3, lane registers with the buckets of this pass, one-hot
+  logic           lane_clk;
+  logic           lane_valid;
+  record_t        lane0;
+  record_t        lane1;
+  payload_t       select0;
+  payload_t       select1;
+  logic           last_odd;
+  digit_t         pick00;
+  digit_t         pick01;
+  digit_t         pick10;
+  digit_t         pick11;
+  bucket_select_t set0_bucket0;
+  bucket_select_t set0_bucket1;
+  bucket_select_t set1_bucket0;
+  bucket_select_t set1_bucket1;
+  logic           set0_same;
+  logic           set1_same;
 
   kdt_clock_gate lane_gate (
     .clk         (clk),
@@ -188,6 +190,7 @@ module kdt_scatter
       select1 = select1 | ({PAYLOAD_WIDTH{{read_set, flight_bank[3] ^ 2'b01} == 3'(b)}} & bank_read_data[b * RECORD_WIDTH +: PAYLOAD_WIDTH]);
     end
   end
+
   assign last_odd = odd_tile & (accept_pointer == last_pair);
   assign pick00 = pick_digit(select0, set0_digit_select, 0);
   assign pick01 = pick_digit(select1, set0_digit_select, 0);
@@ -197,10 +200,10 @@ module kdt_scatter
   always_ff @(posedge lane_clk) begin
     lane0 <= make_record(select0, 1'b1);
     lane1 <= make_record(select1, ~last_odd);
-    set0_digit0 <= pick00;
-    set0_digit1 <= pick01;
-    set1_digit0 <= pick10;
-    set1_digit1 <= pick11;
+    set0_bucket0 <= bucket_decode(pick00);
+    set0_bucket1 <= bucket_decode(pick01);
+    set1_bucket0 <= bucket_decode(pick10);
+    set1_bucket1 <= bucket_decode(pick11);
     set0_same <= pick00 == pick01;
     set1_same <= pick10 == pick11;
   end
@@ -219,14 +222,13 @@ module kdt_scatter
   assign pair_rec1 = lane1;
 
   // stage 4, offsets
-  logic   take;
+  logic                     take;
   logic [ADDRESS_WIDTH-1:0] set0_offset0;
   logic [ADDRESS_WIDTH-1:0] set0_offset1;
   logic [ADDRESS_WIDTH-1:0] set1_offset0;
   logic [ADDRESS_WIDTH-1:0] set1_offset1;
   logic [ADDRESS_WIDTH-1:0] offset0;
   logic [ADDRESS_WIDTH-1:0] offset1;
-
 
   assign take = lane_valid & pass_mode & ~hold;
   assign offset0 = offsets_in_set1 ? set1_offset0 : set0_offset0;
@@ -241,6 +243,21 @@ module kdt_scatter
   logic [3:0] prefix_write_group;
   group_t     prefix_values;
 
+  // requests from tile control are registered here, beside the counters they fan out to
+  logic       prefix_go;
+  logic [1:0] clear_sets;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefix_go <= 1'b0;
+      clear_sets <= 2'b00;
+    end
+    else begin
+      prefix_go <= prefix_start;
+      clear_sets <= clear_counts;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prefix_start) begin
       prefix_target <= prefix_set;
@@ -251,14 +268,14 @@ module kdt_scatter
     .clk          (clk),
     .rst          (rst),
     .test_enable  (test_enable),
-    .clear        (clear_counts[0]),
+    .clear        (clear_sets[0]),
     .count_enable ((take & set0_pass_lanes) | ingest_valid0 | ingest_valid1),
     .lane0_valid  (set0_pass_lanes | ingest_valid0),
-    .lane0_digit  (set0_pass_lanes ? set0_digit0 : ingest_digit0),
+    .lane0_bucket (set0_pass_lanes ? set0_bucket0 : bucket_decode(ingest_digit0)),
     .lane1_valid  (set0_pass_lanes ? lane1[VALID_BIT] : ingest_valid1),
-    .lane1_digit  (set0_pass_lanes ? set0_digit1 : ingest_digit1),
-    .read_digit0  (set0_digit0),
-    .read_digit1  (set0_digit1),
+    .lane1_bucket (set0_pass_lanes ? set0_bucket1 : bucket_decode(ingest_digit1)),
+    .read_bucket0 (set0_bucket0),
+    .read_bucket1 (set0_bucket1),
     .same_bucket  (set0_same),
     .lane0_offset (set0_offset0),
     .lane1_offset (set0_offset1),
@@ -273,14 +290,14 @@ module kdt_scatter
     .clk          (clk),
     .rst          (rst),
     .test_enable  (test_enable),
-    .clear        (clear_counts[1]),
+    .clear        (clear_sets[1]),
     .count_enable (take),
     .lane0_valid  (1'b1),
-    .lane0_digit  (set1_digit0),
+    .lane0_bucket (set1_bucket0),
     .lane1_valid  (lane1[VALID_BIT]),
-    .lane1_digit  (set1_digit1),
-    .read_digit0  (set1_digit0),
-    .read_digit1  (set1_digit1),
+    .lane1_bucket (set1_bucket1),
+    .read_bucket0 (set1_bucket0),
+    .read_bucket1 (set1_bucket1),
     .same_bucket  (set1_same),
     .lane0_offset (set1_offset0),
     .lane1_offset (set1_offset1),
@@ -294,7 +311,7 @@ module kdt_scatter
   kdt_prefix_sum prefix (
     .clk          (clk),
     .rst          (rst),
-    .start        (prefix_start),
+    .start        (prefix_go),
     .read_group   (prefix_read_group),
     .read_counts  (prefix_target ? set1_group : set0_group),
     .write_enable (prefix_write),
@@ -333,21 +350,21 @@ module kdt_scatter
   end
 
   always_ff @(posedge stage4_clk) begin
-    stage4_row0 <= offset0[9:2];
-    stage4_row1 <= offset1[9:2];
-    stage4_bank0 <= offset0[1:0] ^ row_skew(offset0[9:2], mask0, mask1);
-    stage4_bank1 <= offset1[1:0] ^ row_skew(offset1[9:2], mask0, mask1);
+    stage4_row0 <= offset0[ADDRESS_WIDTH-1:2];
+    stage4_row1 <= offset1[ADDRESS_WIDTH-1:2];
+    stage4_bank0 <= offset0[1:0] ^ row_skew(offset0[ADDRESS_WIDTH-1:2], skew_mask0, skew_mask1);
+    stage4_bank1 <= offset1[1:0] ^ row_skew(offset1[ADDRESS_WIDTH-1:2], skew_mask0, skew_mask1);
     stage4_payload0 <= lane0[PAYLOAD_WIDTH-1:0];
     stage4_payload1 <= lane1[PAYLOAD_WIDTH-1:0];
   end
 
   // stage 5, queue entry
-  logic             push0;
-  logic             push1;
-  logic [BANKS-1:0] queue_in0;
-  logic [BANKS-1:0] queue_in1;
-  logic [BANKS-1:0] queue_valid;
-  logic [BANKS-1:0] queue_high;
+  logic                         push0;
+  logic                         push1;
+  logic [BANKS-1:0]             queue_in0;
+  logic [BANKS-1:0]             queue_in1;
+  logic [BANKS-1:0]             queue_valid;
+  logic [BANKS-1:0]             queue_high;
   logic [QUEUE_ENTRY_WIDTH-1:0] queue_head [BANKS];
 
   assign push0 = stage4_valid0 & ~hold;

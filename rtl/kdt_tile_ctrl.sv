@@ -150,7 +150,7 @@ module kdt_tile_ctrl
       emit_start <= pass_done & last_pass;
       prefix_start <= sort_go | next_prefix;
       prefix_set <= ~sort_go & ~pass_index[0];
-      clear_counts[0] <= ingest_tile_start | (next_prefix & ~pass_index[0]);
+      clear_counts[0] <= next_prefix & ~pass_index[0];
       clear_counts[1] <= sort_go | (next_prefix & pass_index[0]);
 
       if (ingest_tile_done) begin
