@@ -46,6 +46,14 @@ module kdt_emitter
     logic [10:0] end_position;
   } descriptor_t;
 
+  typedef struct packed {
+    logic        node;
+    logic [5:0]  split;
+    logic [10:0] count;
+    logic [9:0]  split_position;
+    logic [9:0]  first;
+  } descriptor_beat_t;
+
   typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_BOUNDARY,
@@ -213,73 +221,94 @@ module kdt_emitter
     end
   end
 
-  // point buffer
+  // point store
   point_pair_t point_store [POINT_DEPTH];
   point_pair_t point_in;
   point_pair_t point_next;
+  point_pair_t point_push_data;
+  logic        point_read;
+  logic        point_write;
+  logic [1:0]  point_stored;
+  logic        point_from_store;
+  logic        point_bypass;
+  logic        point_to_store;
+  logic        point_push;
+  logic [2:0]  point_load;
+
+  // point output buffer, the port register and one skid entry
+  point_pair_t point_skid;
   logic [63:0] point_head_first;
   logic [63:0] point_head_second;
   logic        point_head_second_valid;
   logic        point_head_last;
-  logic        point_read;
-  logic        point_write;
-  logic [1:0]  point_stored;
+  logic        point_out_full;
   logic        point_out_free;
-  logic        point_from_store;
-  logic        point_bypass;
-  logic        point_to_store;
   logic        point_accept;
-  logic [2:0]  point_load;
+  logic        point_head_load;
+  logic        point_skid_load;
 
   assign point_in.last = pair_index == last_position[9:1];
   assign point_in.second_valid = second_valid_in;
   assign point_in.second = second_valid_in ? pair_rec1 : 64'd0;
   assign point_in.first = pair_rec0;
   assign point_next = point_store[point_read];
-  assign point_accept = pt_out_valid & pt_out_ready;
-  assign point_out_free = ~pt_out_valid | pt_out_ready;
-  assign point_from_store = point_out_free & (point_stored != 2'd0);
-  assign point_bypass = point_out_free & (point_stored == 2'd0) & pair_valid;
+
+  // the store sees only the registered buffer state, never pt_out_ready
+  assign point_from_store = ~point_out_full & (point_stored != 2'd0);
+  assign point_bypass = ~point_out_full & (point_stored == 2'd0) & pair_valid;
   assign point_to_store = pair_valid & ~point_bypass;
+  assign point_push = point_from_store | point_bypass;
+  assign point_push_data = point_from_store ? point_next : point_in;
 
   always_ff @(posedge clk) begin
     if (point_to_store) begin
       point_store[point_write] <= point_in;
     end
-    if (point_from_store) begin
-      point_head_second <= point_next.second;
-      point_head_first <= point_next.first;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      point_read <= 1'b0;
+      point_write <= 1'b0;
+      point_stored <= 2'd0;
     end
-    else if (point_bypass) begin
-      point_head_second <= point_in.second;
-      point_head_first <= point_in.first;
+    else begin
+      point_read <= point_read ^ point_from_store;
+      point_write <= point_write ^ point_to_store;
+      point_stored <= point_stored + 2'(point_to_store) - 2'(point_from_store);
+    end
+  end
+
+  // output buffer pop
+  assign point_out_free = ~pt_out_valid | pt_out_ready;
+  assign point_accept = pt_out_valid & pt_out_ready;
+  assign point_head_load = point_out_free & (point_out_full | point_push);
+  assign point_skid_load = point_push & pt_out_valid & ~pt_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (point_skid_load) begin
+      point_skid <= point_push_data;
+    end
+    if (point_head_load) begin
+      point_head_second <= point_out_full ? point_skid.second : point_push_data.second;
+      point_head_first <= point_out_full ? point_skid.first : point_push_data.first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pt_out_valid <= 1'b0;
-      point_head_last <= 1'b0;
+      point_out_full <= 1'b0;
       point_head_second_valid <= 1'b0;
-      point_read <= 1'b0;
-      point_write <= 1'b0;
-      point_stored <= 2'd0;
+      point_head_last <= 1'b0;
     end
     else begin
-      if (point_out_free) begin
-        pt_out_valid <= (point_stored != 2'd0) | pair_valid;
+      if (point_head_load) begin
+        point_head_second_valid <= point_out_full ? point_skid.second_valid : point_push_data.second_valid;
+        point_head_last <= point_out_full ? point_skid.last : point_push_data.last;
       end
-      if (point_from_store) begin
-        point_head_last <= point_next.last;
-        point_head_second_valid <= point_next.second_valid;
-      end
-      else if (point_bypass) begin
-        point_head_last <= point_in.last;
-        point_head_second_valid <= point_in.second_valid;
-      end
-      point_read <= point_read ^ point_from_store;
-      point_write <= point_write ^ point_to_store;
-      point_stored <= point_stored + 2'(point_to_store) - 2'(point_from_store);
+      pt_out_valid <= point_out_full | point_push | (pt_out_valid & ~pt_out_ready);
+      point_out_full <= ~pt_out_ready & (point_out_full | (pt_out_valid & point_push));
     end
   end
 
@@ -288,15 +317,16 @@ module kdt_emitter
   assign pt_out_last = point_head_last;
 
   // read path hold
-  // the delta count leaves out this cycle's consumption, so the hold stays off the engine's decision path
+  // both counts leave out this cycle's consumption, so the hold stays off the engine's decision path
+  // and off the output ready
   logic [5:0] delta_load;
   logic       delta_hold;
   logic       point_hold;
 
   assign delta_load = 6'(delta_count) + (pair_valid ? 6'd2 : 6'd0);
-  assign point_load = 3'(point_stored) + 3'(pt_out_valid) + 3'(pair_valid) - 3'(point_accept);
+  assign point_load = 3'(point_stored) + 3'(pt_out_valid) + 3'(point_out_full) + 3'(pair_valid);
   assign delta_hold = hold ? (delta_load > 6'(DELTA_RELEASE)) : (delta_load > 6'(DELTA_DEPTH - 4));
-  assign point_hold = hold ? (point_load > 3'(POINT_DEPTH)) : (point_load > 3'(POINT_DEPTH - 1));
+  assign point_hold = hold ? (point_load > 3'(POINT_DEPTH + 1)) : (point_load > 3'(POINT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,11 +338,14 @@ module kdt_emitter
   end
 
   // subtree engine
+  // boundary_state copies state == ENGINE_BOUNDARY for the stack read select only, to keep the
+  // heavily loaded state flops off that path
   // open subtrees are indexed by split bit, which strictly falls from the bottom of the stack to its top.
   // the probe selects the one position that is read: the lowest pending subtree while boundaries are
   // scanned, the top subtree while nodes are popped. pending_first is the split position of closed_top.
   // probe and closed_top also keep their bit as a binary index, 63 when empty, for the pop compares.
   engine_state_t            state;
+  logic                     boundary_state;
   logic [KEY_BITS-1:0]      open_valid;
   logic [KEY_BITS-1:0]      open_left_done;
   logic [9:0]               open_position [KEY_BITS];
@@ -355,26 +388,31 @@ module kdt_emitter
   logic [KEY_BITS-1:0] next_top;
   logic                advance;
 
-  // descriptor buffer
+  // descriptor store
   logic        emit_valid;
   descriptor_t emit;
   descriptor_t node_store [NODE_DEPTH];
   descriptor_t node_next;
-  logic        node_head_node;
-  logic [5:0]  node_head_split;
-  logic [10:0] node_head_count;
-  logic [9:0]  node_head_split_position;
-  logic [9:0]  node_head_first;
-  logic        node_head_last;
   logic        node_read;
   logic        node_write;
   logic [1:0]  node_stored;
-  logic        node_out_free;
   logic        node_move;
   logic        node_room;
 
-  assign node_out_free = ~node_out_valid | node_out_ready;
-  assign node_move = node_out_free & (node_stored != 2'd0);
+  // descriptor output buffer, the port register and one skid entry
+  descriptor_beat_t node_beat;
+  descriptor_beat_t node_skid;
+  descriptor_beat_t node_head;
+  logic             node_skid_last;
+  logic             node_head_last;
+  logic             node_out_full;
+  logic             node_out_free;
+  logic             node_accept;
+  logic             node_head_load;
+  logic             node_skid_load;
+
+  // the engine sees only the registered buffer state, never node_out_ready
+  assign node_move = ~node_out_full & (node_stored != 2'd0);
   assign node_room = (node_stored != 2'(NODE_DEPTH)) | node_move;
   assign engine_step = node_room & (state != ENGINE_IDLE);
 
@@ -412,7 +450,7 @@ module kdt_emitter
     bottom_candidate = fire ? pending_after_probe : probe;
     bottom_survives = fire ? |(pending_after_probe & ~below) : (probe_any & ~probe_below);
     first_pop = fire_popped ? probe : closed_top;
-    next_top = lowest_one(open_valid & ((state == ENGINE_BOUNDARY) ? (open_left_done & ~closed_top) : ~probe));
+    next_top = lowest_one(open_valid & (boundary_state ? (open_left_done & ~closed_top) : ~probe));
   end
 
   // descriptor emission
@@ -475,6 +513,7 @@ module kdt_emitter
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= ENGINE_IDLE;
+      boundary_state <= 1'b0;
       open_valid <= '0;
       open_left_done <= '0;
       probe <= '0;
@@ -484,6 +523,7 @@ module kdt_emitter
     end
     else if (start) begin
       state <= ENGINE_BOUNDARY;
+      boundary_state <= 1'b1;
       open_valid <= '0;
       open_left_done <= '0;
       probe <= '0;
@@ -508,11 +548,13 @@ module kdt_emitter
                 probe <= next_top;
                 probe_index <= index_or_none(next_top);
                 state <= ENGINE_NODE;
+                boundary_state <= 1'b0;
               end
               else if (emitting) begin
                 probe <= first_pop;
                 probe_index <= fire_popped ? probe_index : closed_index;
                 state <= ENGINE_RIGHT_LEAF;
+                boundary_state <= 1'b0;
               end
               else begin
                 probe <= bottom_survives ? bottom_candidate : push_select;
@@ -523,6 +565,7 @@ module kdt_emitter
                 end
                 if (at_end) begin
                   state <= ENGINE_IDLE;
+                  boundary_state <= 1'b0;
                 end
               end
             end
@@ -534,6 +577,7 @@ module kdt_emitter
             probe <= next_top;
             probe_index <= index_or_none(next_top);
             state <= ENGINE_NODE;
+            boundary_state <= 1'b0;
           end
           ENGINE_NODE: begin
             if (probe_below) begin
@@ -545,6 +589,7 @@ module kdt_emitter
             end
             else if (at_end) begin
               state <= ENGINE_IDLE;
+              boundary_state <= 1'b0;
             end
             else begin
               open_valid <= open_valid | push_select;
@@ -555,10 +600,12 @@ module kdt_emitter
               closed_top <= push_select;
               closed_index <= boundary_split;
               state <= ENGINE_BOUNDARY;
+              boundary_state <= 1'b1;
             end
           end
           default: begin
             state <= ENGINE_IDLE;
+            boundary_state <= 1'b0;
           end
         endcase
       end
@@ -579,48 +626,70 @@ module kdt_emitter
     end
   end
 
-  // descriptor buffer and format
+  // descriptor store and format
   assign node_next = node_store[node_read];
 
   always_ff @(posedge clk) begin
     if (emit_valid) begin
       node_store[node_write] <= emit;
     end
-    if (node_move) begin
-      node_head_node <= node_next.node;
-      node_head_split <= node_next.node ? node_next.split : 6'd0;
-      node_head_count <= node_next.end_position - {1'b0, node_next.first};
-      node_head_split_position <= node_next.node ? node_next.split_position : 10'd0;
-      node_head_first <= node_next.first;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      node_out_valid <= 1'b0;
-      node_head_last <= 1'b0;
       node_read <= 1'b0;
       node_write <= 1'b0;
       node_stored <= 2'd0;
     end
     else begin
-      if (node_out_free) begin
-        node_out_valid <= node_stored != 2'd0;
-      end
-      if (node_move) begin
-        node_head_last <= node_next.last;
-      end
       node_read <= node_read ^ node_move;
       node_write <= node_write ^ emit_valid;
       node_stored <= node_stored + 2'(emit_valid) - 2'(node_move);
     end
   end
 
-  assign node_out_data = {node_head_node, 1'b0, node_head_split, 5'd0, node_head_count, 10'd0, node_head_split_position, 10'd0, node_head_first};
+  assign node_beat.node = node_next.node;
+  assign node_beat.split = node_next.node ? node_next.split : 6'd0;
+  assign node_beat.count = node_next.end_position - {1'b0, node_next.first};
+  assign node_beat.split_position = node_next.node ? node_next.split_position : 10'd0;
+  assign node_beat.first = node_next.first;
+
+  // output buffer pop
+  assign node_out_free = ~node_out_valid | node_out_ready;
+  assign node_accept = node_out_valid & node_out_ready;
+  assign node_head_load = node_out_free & (node_out_full | node_move);
+  assign node_skid_load = node_move & node_out_valid & ~node_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (node_skid_load) begin
+      node_skid <= node_beat;
+      node_skid_last <= node_next.last;
+    end
+    if (node_head_load) begin
+      node_head <= node_out_full ? node_skid : node_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_out_valid <= 1'b0;
+      node_out_full <= 1'b0;
+      node_head_last <= 1'b0;
+    end
+    else begin
+      if (node_head_load) begin
+        node_head_last <= node_out_full ? node_skid_last : node_next.last;
+      end
+      node_out_valid <= node_out_full | node_move | (node_out_valid & ~node_out_ready);
+      node_out_full <= ~node_out_ready & (node_out_full | (node_out_valid & node_move));
+    end
+  end
+
+  assign node_out_data = {node_head.node, 1'b0, node_head.split, 5'd0, node_head.count, 10'd0, node_head.split_position, 10'd0, node_head.first};
   assign node_out_last = node_head_last;
 
   // tile bookkeeping
-  assign finish = tile_active & (points_finished | (point_accept & pt_out_last)) & (nodes_finished | (node_out_valid & node_out_ready & node_out_last));
+  assign finish = tile_active & (points_finished | (point_accept & pt_out_last)) & (nodes_finished | (node_accept & node_out_last));
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -653,7 +722,7 @@ module kdt_emitter
       if (point_accept && pt_out_last) begin
         points_finished <= 1'b1;
       end
-      if (node_out_valid && node_out_ready && node_out_last) begin
+      if (node_accept && node_out_last) begin
         nodes_finished <= 1'b1;
       end
       if (finish) begin
