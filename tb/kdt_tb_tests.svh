@@ -550,6 +550,33 @@
       expect_statistics();
       expect_status(REG_IRQ_STATUS, 1, 32'h3, " (TILE_DONE after the overlap case)");
     end
+
+    // a lone configuration write from the first fabric cycles after a joint reset still arrives
+    for (int step = 0; step < 10; step++) begin
+      int id;
+      int access;
+      bit error;
+      logic [31:0] value;
+      wait_tiles(20000);
+      core_cycles(50);
+      fork
+        joint_pulse(16.0, step & 1);
+      join_none
+      @(negedge fabric_rst_n);
+      @(posedge fabric_rst_n);
+      config_floor = config_history.size();
+      #((step / 2) * fabric_period);
+      access = ahb.post_write(REG_CTRL, 32'h1);
+      ahb.wait_done(access, error, value);
+      check(!error, "CTRL write after a joint reset got ERROR");
+      confirm_config();
+      id = send_tile(random_tile($sformatf("write_after_joint%0d", step), random_range(20, 200), 0, 4095));
+      wait_tile_done(id, 8000);
+      if (!tiles[id].completed || tiles[id].chosen != history_last()) begin
+        fail($sformatf("CTRL written %0d fabric cycles after a joint reset did not reach the core", step / 2));
+        return;
+      end
+    end
   endtask
 
   // every register, responses, errors and the interrupt
