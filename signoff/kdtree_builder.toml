@@ -1,5 +1,14 @@
 include = "signoff/kdtree_builder.limits.toml"
 design = "design.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -7,3 +16,5 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [files]
 synth = "build/flow/results/asap7/kdtree_builder/base/1_synth.v"
+odb = "build/flow/results/asap7/kdtree_builder/base/6_final.odb"
+gds = "build/flow/results/asap7/kdtree_builder/base/6_final.gds"
