@@ -1,0 +1,1030 @@
+==========================
+Gangjin-KDT specification
+==========================
+
+Gangjin-KDT builds a k-d tree over one tile of lidar points at a time. Points
+arrive two per cycle on a 128-bit stream, are quantized to 12 bits per axis and
+given a 36-bit Morton code, and are written as 64-bit records into one of two
+sets of SRAM banks. Six least-significant-digit radix passes on 6-bit digits
+sort the records by code, moving them between the two sets. The tree emitter
+then reads the sorted set in order, streams the points out and emits a node or
+leaf descriptor for every subtree, with leaves of at most 16 points. Registers
+sit behind a 32-bit AHB-Lite slave on the fabric clock.
+
+The block is implemented flat in ASAP7 as one level named ``kdtree_builder``, at
+1.0 GHz, with about 50,000 standard cells and eight 256 x 64 SRAMs. It must
+sustain one tile of up to 1,024 points every 5,500 core cycles. What is seen at
+the ports and registers is specified in the Gangjin-KDT interface specification,
+and this document refers to it for every format and port rule.
+
+
+Units
+=====
+
+Every unit is one SystemVerilog module in ``rtl/`` with the module's name. The
+package ``kdt_pkg`` holds the shared types and the sizing parameter
+``QUEUE_DEPTH``. The cell estimates below were made for ``QUEUE_DEPTH`` = 8
+before any synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - module
+     - function
+     - estimate (cells)
+   * - ``kdt_ingest``
+     - input skid buffer, quantizer, Morton interleave, record assembly, point
+       index, overrun and cut-tile handling
+     - 3,000
+   * - ``kdt_bucket_counters`` (2)
+     - 64 counters of 11 bits, two-lane read, increment and write-back in one
+       cycle
+     - 8,000 for both
+   * - ``kdt_prefix_sum``
+     - exclusive prefix sum of one counter set, four buckets a cycle
+     - 1,500
+   * - ``kdt_scatter``
+     - pass sequencer, read and accepted pointers, lane registers, digit
+       select, bank steering, hold
+     - 4,000
+   * - ``kdt_conflict_queue`` (8)
+     - one per bank, ``QUEUE_DEPTH`` entries of row address and record
+     - 17,000 for all
+   * - ``kdt_bank`` (8)
+     - port registers, read register and the SRAM wrapper of one bank
+     - 5,000 for all
+   * - ``kdt_emitter``
+     - split and leaf logic, subtree stack, descriptor and point output
+       buffers
+     - 6,000
+   * - ``kdt_tile_ctrl``
+     - tile schedule, set selection, pass count, skew masks, statistics, clock
+       gate enables
+     - 1,000
+   * - ``kdt_regs``
+     - AHB-Lite slave, register file, interrupt (fabric domain)
+     - 2,000
+   * - ``kdt_cdc``
+     - configuration, command, status and joint-reset crossings
+     - 1,000
+   * - ``kdt_sram_256x64``, ``kdt_clock_gate``, ``kdt_sync``,
+       ``kdt_reset_sync``
+     - wrappers of the SRAM macro, the ICG cell, the two-flop synchronizer and
+       the reset synchronizer
+     -
+
+The total is about 48,500 cells before scan, clock tree and repair buffers. The
+trial synthesis found about 61,600 cells at that depth, mostly in the queues, so
+``QUEUE_DEPTH`` was set to 5 (see Choice of queue depth). The scatter path
+(counters, queues and hold) carries most of the area and the critical timing.
+
+
+Records and memories
+====================
+
+Quantizer and Morton code
+-------------------------
+
+Each axis is quantized as ``q = clamp((coordinate - origin) >>> shift, 0,
+4095)``. The coordinate and origin are signed 16-bit values, their difference is
+formed at 17 bits, and the arithmetic shift is 0 to 15 places. The Morton code
+interleaves the three quantized axes from bit 0 upward, so code bit 3i is x bit
+i, bit 3i + 1 is y bit i and bit 3i + 2 is z bit i. The point index is the order
+of arrival within the tile (0 to 1,023). The record format is given in the
+interface specification (section Record format).
+
+Banks and the skew
+------------------
+
+Set A holds banks 0 to 3 and set B holds banks 4 to 7. Each bank is one
+``fakeram_256x64`` (single port, 256 rows of 64 bits). Record address a (0 to
+1,023) lies at row ``r = a[9:2]`` in bank ``a[1:0] ^ f(r)``. The skew ``f`` is
+two parities of the row under two 8-bit masks::
+
+    f(r) = { ^(r & m1), ^(r & m0) }
+
+The masks come from a 16-bit Galois LFSR ``s`` with feedback ``16'hB400``
+(``s_next = (s >> 1) ^ (s[0] ? 16'hB400 : 0)``). With ``P0 = s[7:0]`` and ``P1 =
+s[15:8] & ~s[7:0]``, each mask is ``m_j = (P_j ^ (P_j << 1)) & 8'hFF``. The LFSR
+is loaded from ``SKEW_SEED`` whenever the configuration shadows are loaded and
+at core reset, and it steps once at the start of each tile's ingest, so the
+first tile after a load takes its masks from the stepped seed. A tile keeps its
+masks for every access in both sets until its emission ends. A seed of 0 gives
+masks of 0, which turns the skew off. The masks change only cycle counts, never
+the outputs.
+
+Without the skew, a sorted or otherwise structured tile sends every group of
+consecutive reads of a pass into one bank, because bucket starts fall at
+multiples of 16. The skew removes that alignment for data that does not follow
+the seeded sequence.
+
+Consecutive addresses never share a bank. If ``a[1:0]`` is not 3, then a and a +
+1 lie in the same row, so f is the same for both and the banks differ in their
+low bits. If ``a[1:0]`` is 3, then a + 1 lies at row r + 1 with low bits 0, and
+the two banks are equal exactly when ``f(r) ^ f(r + 1) = 2'b11``. The increment
+flips the low k + 1 bits of r, where k is the number of trailing ones of r, so
+``f_j(r) ^ f_j(r + 1)`` is the parity of ``m_j`` over bits 0 to k. For ``m_j =
+P_j ^ (P_j << 1)`` that parity telescopes to ``P_j[k]``. Because ``P1`` and
+``P0`` never have a 1 in the same bit, the two parities are never both odd, and
+the banks differ. It follows that the two records of a read pair (addresses 2i
+and 2i + 1) and the offsets o and o + 1 given to two records of one bucket
+always fall in different banks.
+
+Bank timing
+-----------
+
+Each ``kdt_bank`` registers the address, write data and enables beside its SRAM
+and registers the read data beside it, so that the SRAM access (218 ps clock to
+output in the typical view) has a cycle of its own. No SRAM access shares a
+cycle with the bank multiplexer or a long wire. The SRAM Liberty is a typical
+view only, so every figure that rests on it is an estimate, and sign-off derates
+it by a further 10%. The kit's behavioural model ORs a write into the old word,
+so the testbench uses the project's own model with a plain write. Both models
+drive unknown read data while ``ce_in`` is low.
+
+
+Tile schedule
+=============
+
+Tile n is ingested into set S(n), and tile n + 1 into the other set. Ingest
+writes records 2i and 2i + 1 in cycle i, which never conflict, while counter set
+0 histograms digit 0. That set is empty whenever an ingest starts, because it is
+cleared once the histogram of pass 4 is complete (it is idle in pass 5) and by a
+core reset. Before each pass the counter set that has just counted is turned
+into start offsets by an exclusive prefix sum in place. Pass p (0 to 5) reads
+set S xor (p mod 2) in address order, two records a cycle, and writes each
+record to the other set at the offset of its digit (code bits 6p + 5 to 6p),
+taken from counter set (p mod 2). During pass p the other counter set is cleared
+and then histograms digit p + 1 from the same stream (not in pass 5). After six
+passes the sorted tile is back in S(n).
+
+The emitter then reads S(n) in order while tile n + 1 is ingested into S(n + 1).
+Sorting of tile n + 1 starts only when the emitter and ingest are both done,
+since it needs both sets, so ``pt_in_ready`` stays low while a tile is sorted.
+
+Cycle budget
+------------
+
+The budget below is for a full tile of 1,024 points with the input offered at
+full rate and both outputs accepted at full rate. The emitter's subtree engine
+takes one cycle for each sorted position, one more for each node and one more
+for each node of exactly 17 points, plus about 7 cycles of pipeline. A
+lidar-like tile of about 95 nodes therefore emits in about 1,130 cycles. The
+prefix sum of the next digit starts as soon as every pair of a pass has been
+accepted into stage 4, and it overlaps the drain of the queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - phase
+     - cycles, lidar-like tile
+     - cycles, worst emission
+   * - emission of tile n, overlapped with ingest of tile n + 1 (512 beats)
+     - about 1,130
+     - about 1,780
+   * - six prefix sums (64 buckets at four a cycle, plus 3)
+     - 6 x 19 = 114
+     - 114
+   * - six passes without stalls (512 reads, seven-cycle pipeline, queue drain
+       and turnaround)
+     - 6 x about 530 = about 3,180
+     - about 3,180
+   * - total without stalls
+     - about 4,430
+     - about 5,080
+   * - reserve for queue stalls within 5,500
+     - about 1,070
+     - about 420
+
+A tile sent alone is not overlapped, so it takes ingest, sort and emission in
+sequence, about 512 + 3,300 + 1,130 = 4,940 cycles from its first input beat to
+its last descriptor.
+
+Worst emission
+--------------
+
+A tree with L leaves has L - 1 nodes and 2L - 1 descriptors. A node holds more
+than 16 points, and since its keys agree above its split bit b, it holds at most
+2^(b + 1) keys, so b is at least 4. Split bits fall strictly along every path
+from the root, so no path holds more than 42 nodes (split bits 45 to 4). Under
+these two rules the number of leaves is largest for a tree of a few branching
+nodes near the root above long chains of nodes that each split off a single
+point. A recursion over subtree size and the highest split bit still available
+gives at most 735 leaves for 1,024 points, so the worst emission is 1,469
+descriptors. The directed case ``worst_emission`` reaches that bound. Its tree
+forks 19 times near the root and runs down in chains, and each chain continues
+through the index bits among points of one code, so 1,469 is the exact maximum.
+
+The engine's cycle count grows with the nodes as well as the positions. Over the
+same tree shapes it is at most 1,024 + 753 + 7 = 1,784 cycles (734 nodes, 19 of
+them of 17 points), so the worst emission takes about 1,780 cycles and leaves
+about 420 cycles of the budget for stalls.
+
+Worst stall
+-----------
+
+A stall arises when the records of consecutive reads go to one destination bank,
+which takes one record a cycle while the reads deliver two. Each bank holds 256
+rows, so it receives at most 256 records in a pass. The worst case is a pass
+whose reads deliver each bank's records as one run. A cycle count of the hold
+loop (hold registered at ``QUEUE_DEPTH`` - 2 entries, replay through stages 0 to
+5, as in the next section) gives the time for one bank to take a run of 256
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``QUEUE_DEPTH``
+     - cycles for a run of 256
+     - worst pass, about
+   * - 4
+     - 480
+     - 1,920
+   * - 5
+     - 387
+     - 1,550
+   * - 6
+     - 346
+     - 1,380
+   * - 8
+     - 292
+     - 1,170
+   * - 10 to 16
+     - 262
+     - 1,050
+
+Below 10 entries the queue that raised the hold empties before the replayed
+pairs reach it, so each hold also leaves the bank idle for a few cycles. At the
+chosen depth of 5 the worst pass takes about 1,550 cycles instead of about 530,
+and six such passes would give about 10,600 cycles for a tile. Only data
+arranged against the seeded masks of its own tile can do this. With the skew
+turned off (``SKEW_SEED`` = 0), a voxel block in Morton order sends 32 read
+pairs in a row to one bank and its sort slows by more than a third. The
+throughput target applies to the sustained lidar-like workload, and the
+testbench prints the cycle counts of sorted, structured and worst-emission tiles
+beside the sustained figure.
+
+
+Scatter pipeline
+================
+
+Without conflicts a record reaches its write in the other set at most seven
+cycles after its read address is presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 0
+     - the read address pair is registered at the two source banks' port
+       registers
+   * - 1
+     - SRAM access
+   * - 2
+     - read data is registered at each bank (read register)
+   * - 3
+     - the set and bank multiplexer selects the two lanes, which are registered
+       in ``kdt_scatter`` with their buckets of this pass
+   * - 4
+     - both offsets are read and written back in one cycle, and the
+       destination rows and banks are registered
+   * - 5
+     - each record enters the queue of its destination bank
+   * - 6
+     - the queue head drives the destination bank's port registers, so a
+       record that reaches an empty queue is written in the next cycle
+
+Counters
+--------
+
+The counter read, increment and write-back is one cycle, including two records
+of one bucket in the same cycle. Lane 0 then takes offset o, lane 1 takes o + 1
+and o + 2 is written back, so a stable order within a bucket is kept and the two
+records fall in different banks. The histogram of the next digit counts records
+as they are accepted into stage 4, never at the read, so a replayed pair is
+counted once. An invalid record (lane 1 of the last pair of an odd tile) is
+neither counted, given an offset, queued, written nor emitted.
+
+Conflict queues and hold
+------------------------
+
+Records of different buckets collide when their offsets fall in one bank, and
+the queue of that bank absorbs the collision. A queue accepts up to two records
+a cycle and writes one, so it grows by at most one entry a cycle. A registered
+hold is raised when any queue holds ``QUEUE_DEPTH`` - 2 entries or more. It
+freezes stages 3 to 5, including the counter write-back, through their clock
+gates, and it stops new read addresses.
+
+Up to three read pairs are already past stage 0 when the hold takes effect, and
+the SRAM output is not held, so those pairs are read again. The sequencer keeps
+two pointers, the next pair to read and the next pair accepted into stage 3. The
+pairs between them are discarded on a hold, and reading resumes from the
+accepted pointer when the hold falls. This is safe because the source set is
+read-only for the whole pass. The order within a queue does not matter, since
+every record of a pass has its own destination address. A pass ends when every
+valid record has been accepted, every queue is empty and stage 6 is idle.
+
+
+Tree emitter
+============
+
+The emitter compares neighbouring sorted records on a 46-bit key, the code
+followed by the point index, so that equal codes still split and every leaf
+holds at most 16 points. A subtree of at most 16 points is a leaf when its
+parent holds more, or when it is the whole tile. A larger subtree is a node
+whose split bit is the highest bit at which its first and last keys differ. Its
+left child ends before the first position whose key has that bit set.
+Descriptors are emitted in post-order, each leaf as it closes and each node once
+both children are out, with the root last. The descriptor formats are given in
+the interface specification (section Descriptor formats).
+
+The emitter computes the tree in one pass over the sorted stream. For each
+boundary between neighbouring positions it forms the highest differing key bit
+and keeps a stack of open boundaries with decreasing bit. A new boundary pops
+every entry with a lower bit, and each pop closes a subtree. A final boundary
+above every bit closes the rest. A pending left leaf is emitted as soon as its
+span reaches more than 16 points, which keeps post-order. Bits run from 45 down
+to 0 and strictly decrease on the stack, so the stack is at most 47 entries
+deep, counting the final boundary.
+
+The emitter reads the sorted set through stages 0 to 3 of the scatter read path
+and has its own registered hold with the same replay rule. It holds the read
+path whenever its descriptor or point buffer could not take what is in flight,
+so a closed leaf is never withdrawn and no output is lost under back-pressure.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - use
+   * - ``core_clk``
+     - 1.000 ns
+     - 30 ps, 8 ps
+     - data path, SRAMs, tile control, core end of the crossings
+   * - ``fabric_clk``
+     - 2.500 ns
+     - 75 ps, 8 ps
+     - AHB-Lite slave, register file, fabric end of the crossings
+
+The two clocks are asynchronous. Every path between them passes through one of
+the crossings below. Setup is timed at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, and hold at the slow and fast corners.
+
+
+Resets
+======
+
+Each domain has its own active-low reset port. A reset port is asynchronous at
+the pin and passes through ``kdt_reset_sync`` (two flops without reset) in its
+own domain, so both assertion and release are synchronous. Every other flop is
+reset synchronously, since no ASAP7 scan flop has an asynchronous reset. Both
+clocks must therefore run while a reset is asserted. While the synchronized
+reset of a domain is asserted, every clock gate of that domain is forced open,
+so that the reset reaches flops behind gates that were closed.
+
+A core reset alone drops the tile in progress, empties both output streams and
+clears the statistics, and leaves the register file and the configuration
+shadows intact. A fabric reset alone returns the registers to their defaults and
+leaves the core running on its shadows. The crossing state is cleared only by a
+joint reset of both domains, so a reset of one domain alone creates or loses no
+crossing event. The outcome of each reset at the ports and registers is given in
+the interface specification (section Resets).
+
+Joint reset
+-----------
+
+A controller in the core domain sets a clear request when the core reset and the
+fabric reset, synchronized into the core domain, are both asserted. Neither
+reset alone clears that request flop. The fabric end clears its crossing state
+while it sees the request and returns an acknowledge. The core end clears its
+crossing state while the request or the synchronized acknowledge is set. The
+request falls once the acknowledge has been seen and the joint condition has
+ended, and it is held for 13 core cycles after that condition ends. The hold
+lets a fabric end that is still acknowledging an earlier request see the new
+one. The fabric drops its acknowledge when it sees the request low. Either both
+ends of every crossing are cleared or neither is. After a fabric reset the
+fabric end loads no status snapshot for five cycles, so that a joint clear that
+follows cannot change a snapshot under the load.
+
+Minimum lengths
+---------------
+
+A two-flop synchronizer passes a change within three cycles of its receiving
+clock, counting one cycle of alignment. The minimum lengths below cover that
+delay, one cycle for the clock gates to open (the ICG latch passes the forced
+enable in the low phase), the edge that clears the flops, and the crossings that
+each reset must reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - reset
+     - minimum
+     - derivation
+   * - ``core_rst_n`` low
+     - 16 ``core_clk`` cycles
+     - 3 cycles to assert, 1 for the gates, 1 clearing edge, and two
+       ``fabric_clk`` periods (5 ns) so that the fabric domain samples the core
+       reset at least twice, about 10 cycles in all
+   * - ``fabric_rst_n`` low
+     - 8 ``fabric_clk`` cycles
+     - 3 cycles to assert and 1 clearing edge (the fabric domain has no clock
+       gate), 4 cycles in all
+   * - both low together (joint)
+     - 16 ns
+     - the fabric reset reaches the core controller 3.5 to 10.5 ns after its
+       pin and the core reset 1 to 3 ns after its pin, so the overlap seen in
+       the core is at least the pin overlap less 9.5 ns, and one core cycle of
+       it is enough, about 10.5 ns in all
+   * - crossings ready after the later release
+     - within 40 ns
+     - end of the joint condition seen in the core (10.5 ns), the request held
+       13 more core cycles (13 ns) and falling (1 ns), seen by the fabric
+       (7.5 ns), acknowledge low (2.5 ns), seen by the core (3 ns) and the last
+       clearing cycle (1 ns), about 39 ns in all
+
+An overlap shorter than 16 ns is taken either as a joint reset or as two resets
+alone, never as half of each, because the decision is made at the one request
+flop.
+
+
+Modes and scan
+==============
+
+Mode ``func`` runs ``core_clk`` at 1.0 ns and ``fabric_clk`` at 2.5 ns. Mode
+``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz). Full
+scan replaces every flop with ``SDFHx1`` (LVT) right after the floorplan. Its
+output is QN only, so the chains invert. The chains are stitched by location
+after global placement. There are eight chains, each within one clock domain and
+none ending on the first stage of a synchronizer. Chains 0 to 6 are on
+``core_clk``, one for each of seven strips of equal flop count from west to
+east, and each runs north through the west half of its strip and back south, so
+that both ends lie near the south edge. Chain 7 is on ``fabric_clk``. At
+``QUEUE_DEPTH`` 5 the core chains hold about 1,200 flops each and the fabric
+chain 272, so one load takes about 12 us at 100 MHz. The test enable of every
+clock gate is tied to ``scan_en``, so the gates are open in shift.
+
+
+Clock gating and idle
+=====================
+
+A root gate at the ``core_clk`` entry stops every unit clock when the block is
+idle. Unit and stage gates sit below it: ingest, the emitter, the banks of each
+set, each counter set, the lane registers of stage 3, the stage 4 registers
+(which the hold freezes) and each queue, 17 gates in all. Only tile control, the
+crossings, the gate enables and one flop that samples ``pt_in_valid`` run on the
+ungated clock. Every gate is an ``ICGx1`` (LVT) cell behind ``kdt_clock_gate``.
+
+The root gate closes after seven cycles in which no tile is anywhere in the
+block, no wake-up request is sampled and ``pt_out_valid`` and ``node_out_valid``
+are both low. ``pt_in_ready`` is cleared on the last edge before the ingest
+clock stops and is raised only after that clock runs again, so no beat is taken
+on an edge that the input register does not see. A sampled ``pt_in_valid`` is
+the wake-up request. Idle standard-cell power, with both clocks running and no
+tile, must stay at or below 15% of full-load power, which needs the root gate
+near the clock entry, where it works against the insertion-delay cap.
+
+
+Crossings
+=========
+
+Every crossing follows one of three schemes, each with its own check in
+sign-off: a two-flop synchronizer for single bits and toggles, held data
+qualified by a synchronized request or acknowledge, and the reset scheme for the
+two reset ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - crossing
+     - scheme
+     - behaviour
+   * - configuration, fabric to core
+     - qualified
+     - a 69-bit fabric copy of the configuration set is loaded from the
+       register file only when no request is outstanding and is held until the
+       core acknowledges. The core takes it into a staging register on the
+       synchronized request and moves it into its shadows only while ingest
+       is not taking in a tile. A write while a request is outstanding marks
+       the copy stale, and it is sent again after the acknowledge.
+   * - command, fabric to core
+     - synchroniser
+     - a toggle per ``COMMAND`` write that clears the statistics
+   * - status, core to fabric
+     - qualified
+     - the fabric toggles a request whenever none is outstanding. The core holds
+       a snapshot of busy, tile count, point count, last-tile cycles and the
+       done and overrun flags, and acknowledges. The fabric loads the snapshot
+       into its status registers on the synchronized acknowledge.
+   * - core reset seen in the fabric
+     - synchroniser
+     - drives ``STATUS.CORE_IN_RESET``
+   * - joint reset request and acknowledge
+     - synchroniser
+     - the fabric reset into the core controller, the request into the fabric
+       and the acknowledge back
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - reset
+     - each through ``kdt_reset_sync`` in its own domain
+
+A two-flop synchronizer passes a toggle within three edges of its receiving
+clock. The latencies of the crossings follow from that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - path
+     - worst case
+     - derivation
+   * - configuration write to the core shadows, no request outstanding
+     - 7.5 ns
+     - fabric edge that loads the copy (2.5 ns), three core edges for the
+       request, one to stage and one to load the shadows
+   * - the same with a request outstanding
+     - 22 ns
+     - the outstanding request returns, then the copy is sent again
+   * - ``COMMAND`` write to the clear in the core
+     - 6.5 ns
+     - fabric edge that toggles, three core edges, one to pulse
+   * - status refresh period
+     - 15 ns
+     - request through three core edges, one to capture, acknowledge through
+       three fabric edges, one to mark and one to load, six fabric cycles
+   * - tile completion to ``IRQ_STATUS`` and ``irq``
+     - about 31 ns
+     - two core cycles to the done event, the snapshot in flight and a new
+       request (16.5 ns), one transit from capture to load (12.5 ns)
+
+A tile completion is therefore shown within 16 ``fabric_clk`` cycles (40 ns).
+
+The done and overrun flags of the core are set by their events and cleared when
+a snapshot carries them. ``IRQ_STATUS`` bits are set only when a snapshot that
+carries them is loaded, so an interrupt never arrives ahead of the status that
+explains it.
+
+Every path between the two domains is bounded to one core period (1 ns) of
+delay, and its hold is not timed. The reset pins are bounded the same way to the
+first stage of their synchronizers.
+
+Crossing state is the toggles and handshake flops at both ends, the fabric copy
+and its stale flag, the core staging register and its pending flag, the core
+configuration shadows, the core snapshot with its done and overrun flags, and
+the ingest flag that marks a cut input tile. Only a joint reset clears this
+state.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle near 3:2, wider than tall, at 54% starting utilization of
+standard cells and macros. The floorplan script takes the cell and macro area of
+the synthesized netlist, counting each flop at the size of its scan twin because
+the scan swap follows at once, and sizes the core from it. The core sides are
+rounded up to 1.08 um, a whole number of sites (0.054 um) and rows (0.27 um),
+and the die adds a margin of 1.08 um on every side for the end caps and outer
+rails. ``QUEUE_DEPTH`` is chosen from a trial synthesis and placement on a
+provisional outline, the design is synthesized again, and the outline is then
+sized from that netlist and fixed at RTL freeze. The estimate before any
+synthesis is a core of about 192 x 128 um (see Main sizes and margins).
+
+Macros
+------
+
+The memories form two blocks of four, one per set. Each set is two columns of
+two SRAMs whose pin edges face a shared vertical channel 21.6 um wide. The
+SRAM's signal pins all lie on M4 along its west 42 um edge, so the west column
+is mirrored about the vertical axis (MY) and the east column is placed
+unmirrored (R0). Set A holds banks 0 to 3 and set B holds banks 4 to 7, and
+within a set the west column holds the first two banks. The two SRAMs of a
+column are 2.16 um apart, so a set is 55.04 um wide and 86.16 um tall. Both sets
+are centred vertically, which leaves about 21 um above and below them in a 128
+um core. Macro x positions are kept on the site grid and y positions on the M4
+track pitch, so that every SRAM pin lands on a track, and the macros are fixed.
+
+Regions
+-------
+
+The channel of each set holds its four banks' port and read registers and its
+four queues. The width that the two sets leave is shared out as 22% to the
+ingest strip between the west edge and set A, 48% to the region between the
+sets, which holds the scatter stages, both counter sets and the prefix sum, and
+30% to the emitter strip between set B and the east edge. Data thus flows from
+west to east. Tile control, the crossings and the AHB slave lie in the strip
+along the south edge.
+
+Pins
+----
+
+Pins are placed on their edge by a script that finds them by name, and each bus
+keeps its bit order along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 10 28
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span
+   * - west
+     - ``pt_in_*``
+     - 133
+     - M4
+     - middle 80% of the edge
+   * - east
+     - ``pt_out_*``, ``node_out_*``
+     - 200
+     - M4
+     - middle 90% of the edge
+   * - south
+     - ``ahb_*``, ``irq``, clocks, resets, ``scan_*``
+     - 108
+     - M5
+     - whole edge
+
+``core_clk`` is placed at the middle of the south edge, under the root clock
+gate. The densest edge (east) puts 200 pins in about 115 um, a pitch of about
+0.58 um, twelve times the 0.048 um M4 track pitch.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power only, with the block's
+supply pins on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 16 28
+
+   * - layer
+     - use
+     - width
+     - pitch
+     - note
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+     - follow the cell rows
+   * - M5
+     - straps
+     - 0.12 um
+     - 5.4 um
+     - sparse, signals cross
+   * - M6
+     - straps
+     - 0.288 um
+     - 10.8 um
+     - sparse, signals cross
+   * - M7
+     - straps
+     - 0.544 um
+     - 21.6 um
+     - sparse, signals cross
+   * - M8, M9
+     - power only
+     - 1.6 um
+     - 21.6 um
+     - M9 carries the supply pins
+   * - M5 over SRAMs
+     - SRAM supply
+     - 0.12 um
+     - 2.16 um
+     - joins the M4 supply pins, 1 um halo
+
+The vias between M6 and M7 and between M8 and M9 are spread wider than the
+default arrays, whose cut spacing breaks the via rules of those layers. The
+block is fed where the accelerator's bumps land on its M9 straps, and those feed
+points are written out as the sign-off power sources. Static IR drop is at most
+2% per rail, with each SRAM taken at 3 mW. Sign-off adds that figure to the SRAM
+Liberty's own small power, which reads slightly pessimistic.
+
+Clock tree
+----------
+
+The core clock tree starts at the root gate, which is placed next to the
+``core_clk`` pin on the south edge. It is built from ``BUFx8``, ``BUFx12`` and
+``BUFx16f`` (LVT) in clusters of at most 30 sinks within 45 um, with clock wires
+estimated on M5. Insertion delay, from the ``core_clk`` pin to every register
+and SRAM clock pin, is at most 350 ps at the slow corner, with the root and unit
+gates included. Port budgets count from the mean clock arrival at the registers,
+so the port registers sit near that mean.
+
+The SRAM clock pins are taken off the tree before it is built, so that the tree
+builder does not give the macros a tree of their own. After the tree is built,
+each SRAM clock pin gets a ``BUFx8`` of its own beside the pin, fed from the net
+two levels above the leaf net that clocks most of its port registers. The pin
+then arrives about one clock buffer, some 30 ps, before those registers, which
+gives the SRAM input hold margin at the fast corner (see Main sizes and
+margins), and it sees the slew of a short net. The fabric clock tree is small
+and serves the south strip.
+
+
+Main sizes and margins
+======================
+
+Die
+---
+
+The die estimate is built from the macro area and a cell area for the planned
+50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - item
+     - area
+   * - eight SRAMs at 16.72 x 42.0 um
+     - 5,618 um2
+   * - about 10,000 scan flops (``SDFHx1``, 1.35 x 0.27 um)
+     - about 3,650 um2
+   * - about 40,000 other cells at about 0.10 um2
+     - about 4,000 um2
+   * - cells and macros
+     - about 13,300 um2
+   * - core at 54% utilization
+     - about 24,600 um2
+   * - core at 3:2
+     - about 192 x 128 um
+
+The flop count comes from the queues at ``QUEUE_DEPTH`` 8 (8 x 8 entries x 70
+bits, 4,480), the bank registers (8 x 138, 1,104), the counters (2 x 64 x 11,
+1,408) and about 3,000 in the other units. The first placement at depth 8 had
+9,836 scan flops and a core of 197.64 x 131.76 um, close to this estimate. The
+frozen outline is sized from the measured area of the netlist at RTL freeze.
+
+Channel
+-------
+
+At ``QUEUE_DEPTH`` 5 the queues and bank registers of one set are about 10,000
+cells (four queues at about 2,900 cells per step of depth for eight queues, and
+four banks), about 1,300 um2 at the average synthesized cell size of about 0.13
+um2. The channel (21.6 x 86.2 um, about 1,860 um2) and the strips above and
+below it (about 900 um2) take them at under 50% local density, which leaves room
+for hold and upsizing buffers. A wider channel would push the sets apart and
+lengthen the stage 3 wires to the centre region.
+
+Queue depth
+-----------
+
+A queue grows by at most one entry a cycle, since it accepts two records and
+writes one. The hold is registered at ``QUEUE_DEPTH`` - 2 entries and stops
+stage 5 one cycle later, so a queue peaks at ``QUEUE_DEPTH`` - 1 entries and
+never overflows. The smallest depth of 4 still leaves one entry spare. When the
+hold falls, the pairs frozen in stages 3 and 4 enter at once, but the replayed
+pairs need about six cycles from stage 0 to the queues. The queue that raised
+the hold holds about ``QUEUE_DEPTH`` - 4 records at that point, so from 10
+entries on the bank keeps writing through every hold, and below that it idles
+for a few cycles at each one (see Worst stall). The depth is chosen for area,
+because the skew keeps long single-bank runs rare on real tiles.
+
+SRAM hold margin
+----------------
+
+The port registers beside each SRAM launch into its input hold window at the
+fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - SRAM input hold, typical view
+     - 50
+   * - 10% derate for a typical-only view
+     - 5
+   * - hold uncertainty
+     - 8
+   * - required
+     - 63
+   * - port register clock to output at the fast corner, derated
+     - about 43
+   * - margin with the SRAM clock at its port registers' arrival
+     - about -20
+   * - SRAM clock pin 30 ps before its port registers
+     - +30
+   * - margin
+     - about +10
+
+The +10 ps must also cover the OCV of the few clock buffers that the SRAM pin
+and its port registers do not share. The first clock tree built this way, on the
+placement at ``QUEUE_DEPTH`` 8, met SRAM input hold at the fast corner with 11
+ps to spare at the worst pin. Without the early clock the margin is negative on
+all 592 SRAM input pins (address, write data and two enables on each of eight
+macros), and hold repair would need about 1,200 buffers in the densest channels.
+The 30 ps come out of the port-register-to-SRAM setup path, which has most of a
+cycle to spare because it spans only the channel.
+
+Critical paths
+--------------
+
+The two 64-bit lanes fan out to eight macros. The SRAM access (218 ps, 240 ps
+derated) has a cycle of its own between the port and read registers, so the
+longest paths are stage 3 (read register through the set and bank multiplexer to
+the lane registers in the centre region) and stage 4 (counter read, increment
+and write-back). Both sets face the centre region across their channels to keep
+the stage 3 wires short. In the emitter, the path from the registered boundary
+head through the split-bit compare to the stack update is of the same order.
+
+The skew masks of a tile are copied into ``kdt_scatter`` at the start of each
+pass and emission, and into ``kdt_ingest`` at the start of its ingest, so no
+path runs from tile control in the south strip to the queues, banks or counters.
+
+
+Choice of queue depth
+=====================
+
+``QUEUE_DEPTH`` (``kdt_pkg``, 4 to 16) sets most of the area, at about 2,900
+synthesized cells per step of depth across the eight queues. It was chosen from
+a trial synthesis (flat, ASAP7 with LVT, RVT and SLVT cells) at every candidate
+depth, with the workload run of the testbench at each. Depth 4 misses the
+throughput target, because a hold then rises as soon as two records wait for one
+bank. Depth 5 is the smallest depth that meets it and the one nearest 50,000
+placed cells, so ``QUEUE_DEPTH`` is 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``QUEUE_DEPTH``
+     - synthesized cells
+     - ``tile_cycles`` (workload run)
+   * - 4
+     - 50,088
+     - 6,690
+   * - 5
+     - 51,631
+     - 4,534
+   * - 6
+     - 55,548
+     - 4,359
+   * - 8
+     - 61,578
+     - 4,356
+   * - 16
+     - 89,404
+     - not run
+
+The first placement at depth 5 held 48,523 standard cells (no taps), 8,666 of
+them scan flops, before clock tree and hold repair. The outline is sized from
+the netlist that is frozen at RTL freeze.
+
+
+Verification
+============
+
+The reference model (``model/kdt_model.py``) turns a tile and a configuration
+into the sorted records, the point beats and the descriptor stream, and it
+checks the bank skew over every LFSR state and address. It writes the directed
+cases in ``tests/cases/``, among them tiles of 1, 2, 16, 17, 301 and 1,024
+points, the voxel block, sorted, structured and duplicate tiles, and the
+worst-emission tile. The testbench ``kdt_tb`` checks every output beat against
+its own reference and the case files, and it has the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained lidar-like tiles with both readies high, printing ``FIGURE
+       tile_cycles``
+   * - ``sizes``
+     - tile sizes, odd tails and an overrun, and the size cases of the model
+   * - ``structured``
+     - voxel block, sorted, structured, duplicate and worst-emission tiles, each
+       alone with its cycle count, with and without the skew
+   * - ``backpressure``
+     - random ready on both outputs, then one output held for 1,000 cycles
+       while the other runs
+   * - ``idle``
+     - idle gaps before tiles, output ready low across idle entry, and a tile
+       offered as the clock stops
+   * - ``core_reset``
+     - core reset alone during ingest, a pass, emission, between tiles and
+       while idle, with a beat and an access in the first cycle after
+   * - ``fabric_reset``
+     - fabric reset alone in each cycle of a configuration and a status
+       handshake, with accesses during and after it
+   * - ``joint_reset``
+     - both resets at the minimum overlap and shorter ones, from random states
+       of traffic
+   * - ``ahb``
+     - every register, responses, errors, read after write, the interrupt and
+       the statistics clear
+   * - ``config``
+     - configuration writes in every cycle and during tiles, and ``ENABLE``
+       cleared at a tile boundary
+   * - ``random`` (two seeds)
+     - random mixes of tiles, configurations, back-pressure and core resets
+
+
+Targets
+=======
+
+The sign-off configuration is ``signoff/kdtree_builder.toml``, which includes
+the limits in ``signoff/kdtree_builder.limits.toml``. The targets that the
+sign-off command does not measure are checked by the project's own scripts in
+``scripts/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - item
+     - target
+     - checked by
+   * - modes
+     - ``func`` and ``shift``
+     - sign-off
+   * - throughput
+     - the workload run prints ``FIGURE tile_cycles N``, the mean core cycles
+       per tile in steady state, at most 5,500
+     - sign-off (bench goal)
+   * - cells
+     - about 50,000 placed, with a sign-off ceiling of 100,000
+     - sign-off
+   * - setup
+     - slow corner (SS, 0.63 V, 100 C) with 5% OCV
+     - sign-off
+   * - hold
+     - slow and fast corners
+     - sign-off
+   * - port budgets
+     - as in the interface specification, port registers near the mean clock
+       arrival
+     - sign-off, ``port_skew.tcl`` before routing
+   * - SLVT share
+     - at most 25% of cells
+     - ``slvt_share.tcl``
+   * - idle power
+     - standard-cell power with both clocks running and no tile, at most 15%
+       of full load
+     - ``idle_power.tcl``
+   * - core clock insertion delay
+     - at most 350 ps at the slow corner
+     - ``insertion_delay.tcl``
+   * - control outputs after reset
+     - none unknown in a four-state simulation
+     - ``xcheck.sh``
+   * - scan
+     - every chain shifts in mode ``shift``
+     - ``scan_shift.sh``, ``scan_chains.py``
+   * - static IR drop
+     - at most 2% per rail, each SRAM at 3 mW
+     - sign-off
+   * - routing
+     - signals on M1 to M7, M8 and M9 for power only
+     - sign-off, floorplan check in CI
+   * - outline
+     - near 3:2 at 54% starting utilization, fixed at RTL freeze
+     - floorplan check in CI
+
+
+Kit update
+==========
+
+After the first routed sign-off a kit update bans x1 buffers and inverters in
+every threshold flavour, all SLVT flops, and AOI and OAI cells with four inputs,
+and it raises wire capacitance by 10% on M1 to M4 and by 5% on M5 to M7, with
+resistance unchanged. A script builds the updated technology from the installed
+kit, outside the repository.
+
+The frozen design prepares for it. Synthesis leaves out every four-input AOI and
+OAI cell (every xp size, and the x1 sizes of AOI22, AOI211 and OAI22), and the
+scan swap turns every flop into an LVT ``SDFHx1``, so the frozen netlist holds
+no SLVT flop. The only banned cells left are x1 buffers and inverters, each of
+which has a one-for-one replacement. The frozen design also keeps setup slack at
+the slow corner for the added capacitance, and whitespace near the SRAM channels
+for upsizing.
+
+The ECO is a script on the frozen routed database, with its own sign-off
+configuration, the same limits and a frozen table. It swaps each banned cell for
+its permitted equivalent, then repairs setup and hold at the new capacitance by
+sizing and buffering, and routes the touched nets again. The frozen RTL and
+scripts stay as they are, so that make rebuilds the frozen database. The ECO
+database holds no banned cell, stays equivalent to the frozen netlist, changes
+under 6% of instances (about 3,000) besides the one-for-one swaps, and meets
+every target at the new capacitance.
