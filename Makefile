@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+RUN ?=
+
+export TMPDIR ?= /tmp
+
+DESIGN = kdtree_builder
+WORK = build/flow$(if $(RUN),/$(RUN))
+RESULTS = $(WORK)/results/asap7/$(DESIGN)/base
+REPORTS = $(WORK)/reports/asap7/$(DESIGN)/base
+
+# The platform overwrites DONT_USE_CELLS, so the whole list is passed here. DFFHQx4 has
+# no scan twin, and the four-input AOI and OAI cells have no one-for-one replacement
+# in the kit update.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+	AOI22x1_ASAP7* AOI211x1_ASAP7* OAI22x1_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan picture flow-clean
+
+# stages; each starts from the database that the one before saved
+synth:
+	$(ORFS) synth
+	@grep -E "cells$$|Chip area" $(REPORTS)/synth_stat.txt | tail -2
+
+floorplan:
+	$(ORFS) do-floorplan
+
+place:
+	$(ORFS) do-place
+
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+final:
+	$(ORFS) do-finish
+
+# flow through placement, held to its constraints, floorplan and sign-off's early checks
+PLACED = $(RESULTS)/3_place.odb
+
+ci-flow:
+	$(ORFS) place
+	for mode in func shift; do \
+		ODB=$(PLACED) MODE=$$mode UNCONSTRAINED=$(WORK)/unconstrained_$$mode.txt \
+			openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/ci_checks.tcl \
+			2>&1 | tee $(WORK)/ci_checks_$$mode.log; \
+	done
+	LC_ALL=C comm -12 $(WORK)/unconstrained_func.txt $(WORK)/unconstrained_shift.txt > $(WORK)/unconstrained.txt
+	@if [ -s $(WORK)/unconstrained.txt ]; then \
+		echo "endpoints untimed in every mode:"; head -20 $(WORK)/unconstrained.txt; exit 1; \
+	fi
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run signoff/$(DESIGN).toml --early $(PLACED)
+
+check-floorplan:
+	ODB=$(PLACED) CONFIG=flow/config.mk openroad -exit -no_init flow/check_floorplan.tcl \
+		2>&1 | tee $(WORK)/check_floorplan.log
+
+# layout picture of the placed design
+picture:
+	ODB=$(PLACED) DEF=$(WORK)/placed.def openroad -exit -no_init flow/scripts/picture.tcl > $(WORK)/picture.log
+	python3 flow/scripts/picture.py $(WORK)/placed.def $(WORK)/placed.png >> $(WORK)/picture.log 2>&1
+
+flow-clean:
+	rm -rf $(WORK)
+
+# project checks beyond the sign-off command
+include scripts/own.mk
+
+.PHONY: ci signoff model-test
+
+model-test:
+	python3 model/kdt_model.py
+	python3 model/test_model.py
+
+# every landing: the function checks on the RTL, then the flow through placement
+ci: model-test
+	signoff lock
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+
+# the whole level from a clean checkout to GDS, then the sign-off command and the own checks
+signoff:
+	$(MAKE) --no-print-directory synth floorplan place cts route final
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own-checks
