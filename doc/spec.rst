@@ -886,9 +886,11 @@ placed cells, so ``QUEUE_DEPTH`` is 5.
      - 89,404
      - not run
 
-The first placement at depth 5 held 48,523 standard cells (no taps), 8,666 of
-them scan flops, before clock tree and hold repair. The outline is sized from
-the netlist that is frozen at RTL freeze.
+The counts come from the RTL of commit cb2ef85 with only the depth changed, and
+the cycle counts from its workload run. Flow run ``lead_p1`` (RTL of commit
+6852e11, the runs record of that name) placed 49,045 standard cells at depth 5,
+taps not counted, 8,666 of them scan flops, before the clock tree and hold
+repair. The outline is sized from the netlist that is frozen at RTL freeze.
 
 
 Verification

@@ -1,8 +1,9 @@
-Clock tree on the QUEUE_DEPTH 8 placement
-=========================================
+Clock tree insertion delay
+==========================
 
-The tree was built twice on the same placed database (QUEUE_DEPTH 8), with the SDC
-sourced again after the tree and timing repaired at both corners. Latencies are read at
+The tree was built twice on one placed database (QUEUE_DEPTH 8) and once more on the
+QUEUE_DEPTH 5 placement, each time with the SDC sourced again after the tree and timing
+repaired at both corners. Latencies are read at
 the slow corner on estimated wires, from the ``core_clk`` pin to every register clock pin.
 
 First tree
@@ -47,11 +48,40 @@ hold buffers                          3,259        1,464
 setup WNS after repair                +0.5 ps      +0.1 ps
 ====================================  ===========  ============
 
-The second settings are the flow's. The insertion delay is still over the 350 ps target.
-The largest latencies are the ungated tile-control registers, which the tree builder pads
-to the gated branches. On the gated side, the pin's own net to the root gate carries two
-H-tree buffers (about 55 ps) although the gate is its only sink, the ICGx1 root gate drives
-the root net with 68 ps of slew, and three buffer levels follow each gate. Those three are
-the next changes to try.
+Third tree (QUEUE_DEPTH 5)
+--------------------------
+
+The second settings were carried over to the QUEUE_DEPTH 5 placement, where they gave a
+mean insertion of 382 ps and a largest of 411 ps, again on the ungated registers. Their
+clock path shows where it goes::
+
+     2   17.27   76.80   32.03   32.03 ^ core_clk (in)
+     1    3.78   13.54   34.30   66.33 ^ delaybuf_12_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     ...  (twelve delay buffers in a chain)
+     1    3.79   10.07   21.22  301.68 ^ delaybuf_23_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     1    3.03    9.51   20.94  322.62 ^ clkbuf_regs_0_core_clk/Y (BUFx16f_ASAP7_75t_L)
+
+The tree builder pads the ungated registers to the latency of the gated branches, and
+the gated branches start with two H-tree buffers on the pin's net in front of the root
+gate, which is that net's only gated sink. The flow now drives the root gate straight
+from the pin, removes as much padding as the two buffers delayed (53 ps saved, 32 ps of
+padding removed in this run, one delay buffer more with the rounding now used), and
+makes the root gate an ICGx4, since the RTL's ICGx1 drives the whole root net::
+
+    post_cts: root gate 53.0 ps earlier, padding 32.3 ps shorter
+    core_clk slow registers 8402: min 272.4 mean 313.4 max 355.8 ps (p5 293.3 p95 332.8)
+
+====================================  ===========  ============
+item (QUEUE_DEPTH 5)                  second tree  third tree
+====================================  ===========  ============
+mean insertion at SS                  382 ps       313 ps
+largest insertion at SS               411 ps       356 ps
+SRAM input hold at FF (worst)         +11 ps       +11 ps
+hold buffers                          3,536        3,388
+setup WNS after repair                +11.9 ps     +7.1 ps
+====================================  ===========  ============
+
+The third tree is the flow's. Its largest insertion is still the ungated group, 6 ps over
+the target in this run, which the rounding of the padding removal is meant to close.
 
 Not checked: routed parasitics, clock slew at the typical corner, and the shift mode.

@@ -2,3 +2,7 @@ run,commit or state,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area 
 place_main,"uncommitted RTL of 21:00, QUEUE_DEPTH 8",placement (ideal clocks),-81.7,-4387,+12.0,not routed,not routed,13884
 cts_tree (first tree),"same database, BUFx4/8/12, SRAM clk on parent net",clock tree,+0.5,0,+6.9,not routed,not routed,not measured
 cts_tree (second tree),"same database, BUFx8/12/16f, clusters 30/45 um, own SRAM clock buffers",clock tree,+0.1,0,+7.9,not routed,not routed,not measured
+place_depth5,"RTL of 21:49, QUEUE_DEPTH 5",placement (ideal clocks),+92.7,0,+11.9,not routed,not routed,12625
+cts_tree (depth 5 second tree),"same placement, second tree settings",clock tree,+11.9,0,+7.1,not routed,not routed,not measured
+cts_tree (third tree),"same placement, root gate from the pin, ICGx4, padding trimmed",clock tree,+7.1,0,+7.1,not routed,not routed,not measured
+lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed route running),+1.6,0,+10.0,0,not routed,12681
