@@ -24,11 +24,37 @@ every figure.
 | global routing overflow | 0 | 0 | flow run lead_p1 |
 | SLVT share of cells | at most 25% | 8.3% | own script, clock-tree database of the depth-8 trial |
 | core clock insertion delay at SS | at most 350 ps | 385 to 536 ps (fails) | own script, clock-tree database of the depth-8 trial |
-| coverage of lines and branches | 90% | passes | `signoff --only coverage`, commit 6852e11 |
+| coverage of lines and branches | 90% | passes | `make ci` on a clean clone, commit 22097c3 |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 54eb397 |
 
-Routing, the sign-off command on a routed database, idle power, static IR drop
-and the kit update ECO have not been run to completion yet.
+## Closed and open
+
+Closed: the specification and interface, the reference model, the full RTL at
+`QUEUE_DEPTH` 5, the testbench with coverage and mutants, constraints in both
+modes, and the flow through placement and global routing with setup and hold
+met on estimated parasitics. `make ci` passed on a clean clone of commit
+22097c3, and the early sign-off passes lock, taps, constrained, exceptions and
+sdc on its placed database.
+
+Open, each listed in `signoff/pending` where it has a key:
+
+- Detailed routing of run lead_p1 was started and had not converged at the
+  time of this README (27,323 router markers after its first pass, the usual
+  start on ASAP7). No GDS and no whole sign-off run exist yet, so slack on
+  extracted parasitics, DRC, LVS, power, IR drop, equivalence and gate-level
+  simulation are unmeasured.
+- The core clock insertion delay is over its 350 ps cap on the trial tree.
+- Idle power has no figure, since it needs the full-load power of a whole
+  sign-off run.
+- RTL freeze and the frozen outline are not declared, and the kit update ECO
+  has not started.
+- The worst-emission tile alone takes about 5,504 cycles. The 5,500 target is
+  on the sustained workload, which meets it, but a stream of such tiles would
+  not.
+- Three mutants survive. Each is argued unobservable at the outputs (the
+  emitter's boundary queue is written at even entries only by first deltas, the
+  stack's position column is never read for split bits below 4, and a queue
+  never fills its last slot). These are arguments, not proofs.
 
 ## Layout of the repository
 
