@@ -48,7 +48,8 @@ Open, each listed in `signoff/pending` where it has a key:
   sign-off run.
 - RTL freeze and the frozen outline are not declared, and the kit update ECO
   has not started.
-- The worst-emission tile alone takes about 5,504 cycles. The 5,500 target is
+- The worst-emission tiles alone take 5,504 (the bench's own) and 5,537 (the
+  model's case) cycles. The 5,500 target is
   on the sustained workload, which meets it, but a stream of such tiles would
   not.
 - Three mutants survive. Each is argued unobservable at the outputs (the
