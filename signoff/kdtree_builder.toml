@@ -15,6 +15,6 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 [files]
-synth = "build/flow/results/asap7/kdtree_builder/base/1_synth.v"
+synth = "build/flow/results/asap7/kdtree_builder/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kdtree_builder/base/6_final.odb"
 gds = "build/flow/results/asap7/kdtree_builder/base/6_final.gds"
