@@ -52,9 +52,13 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 45
 
-# margins in ps; repair runs after the tree, against the tree
+# Repair margins (ps, and % for slew and capacitance). The first routed run lost 45 ps of
+# setup and showed 204 slew misses between the global-route estimate and extraction, so
+# repair leaves that much room.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -6,3 +6,5 @@ place_depth5,"RTL of 21:49, QUEUE_DEPTH 5",placement (ideal clocks),+92.7,0,+11.
 cts_tree (depth 5 second tree),"same placement, second tree settings",clock tree,+11.9,0,+7.1,not routed,not routed,not measured
 cts_tree (third tree),"same placement, root gate from the pin, ICGx4, padding trimmed",clock tree,+7.1,0,+7.1,not routed,not routed,not measured
 lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed route running),+1.6,0,+10.0,0,not routed,12681
+route_depth5,"RTL of 21:49, QUEUE_DEPTH 5, first tree settings",final (extracted),-43.4,-765,+1.0,0,0,13421
+run2,"RTL of about 22:45, QUEUE_DEPTH 5, committed tree and margins",clock tree (routing running),+42.2,0,+7.4,not routed,not routed,not measured

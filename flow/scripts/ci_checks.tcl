@@ -22,10 +22,10 @@ proc fail {message} {
 
 # constraints of the mode: every name matches, no unconstrained endpoint
 set ::clock_tree_built 0
-utl::teeStringBegin
+utl::redirectStringBegin
 read_sdc flow/constraints/$mode.sdc
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set report [utl::teeStringEnd]
+set report [utl::redirectStringEnd]
 
 foreach line [split $report "\n"] {
     if {[regexp {STA-036\d\].*not found} $line]} {

@@ -17,11 +17,16 @@ foreach iterm [[$clock_pin getNet] getITerms] {
 if {$root_gate eq ""} {
     error "cts: no clock gate on core_clk"
 }
+
+# The RTL's clock gate is an ICGx1, too weak to drive the root net of the whole tree.
+$root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
 set pin_box [$clock_pin getBBox]
 set core [$block getCoreArea]
 set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root_gate getMaster] getWidth] / 2}]
 $root_gate setLocation $gate_x [$core yMin]
 $root_gate setPlacementStatus PLACED
+set ::root_gate [$root_gate getName]
 puts "cts: root gate [$root_gate getName] at ([expr {double($gate_x) / $dbu}], [expr {double([$core yMin]) / $dbu}])"
 
 # SRAM clock pins off the tree

@@ -26,6 +26,64 @@ proc driving_register {iterm} {
     return ""
 }
 
+# root gate straight from the clock pin
+# The tree builder buffers the pin's net to the root gate as an H-tree although the
+# gate is its only gated sink, and then pads the ungated registers (tile control and
+# crossings) with a chain of delay buffers to match. The buffers in front of the gate
+# go, and as much padding as they delayed, so both sides stay balanced.
+proc arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    return [dict get $times core_clk slow]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
+estimate_parasitics -placement
+set gate [$block findInst $::root_gate]
+set gate_pin "[get_full_name [get_cells $::root_gate]]/CLK"
+set before [arrival $gate_pin]
+set port_net [[$block findBTerm core_clk] getNet]
+set net [[$gate findITerm CLK] getNet]
+while {$net ne $port_net && [llength [$net getITerms]] == 2} {
+    set buffer [[net_driver $net] getInst]
+    set input [[$buffer findITerm A] getNet]
+    [$gate findITerm CLK] connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+}
+estimate_parasitics -placement
+set saved [expr {$before - [arrival $gate_pin]}]
+
+set removed 0.0
+while {1} {
+    set padding ""
+    foreach iterm [$port_net getITerms] {
+        if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+            set padding [$iterm getInst]
+        }
+    }
+    if {$padding eq ""} break
+    set output [[$padding findITerm Y] getNet]
+    set step [expr {[arrival "[$padding getName]/Y"] - [arrival "[$padding getName]/A"]}]
+    if {$removed + $step / 2 > $saved} break
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $padding
+    foreach load $loads {
+        $load connect $port_net
+    }
+    odb::dbNet_destroy $output
+    set removed [expr {$removed + $step}]
+    estimate_parasitics -placement
+}
+puts [format "post_cts: root gate %.1f ps earlier, padding %.1f ps shorter" [expr {$saved * 1e12}] [expr {$removed * 1e12}]]
+
 # SRAM clocks ahead of their port registers
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net two
 # tree levels above the leaf net of most of its port registers. It then arrives about

@@ -1,6 +1,3 @@
-# Hooked twice: after the floorplan it swaps every flop for its scan twin, and after
-# global placement (without pins) it stitches the chains by location.
-
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
@@ -50,6 +47,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# This hook runs after the floorplan, where it swaps the flops, and again after global
+# placement, where it finds no plain flop left and stitches the chains.
 if {[llength $plain_flops]} {
     # odb can't swap masters with different pins, so each flop is made again under
     # its own name (the register names must survive for equivalence).
