@@ -47,6 +47,9 @@ insertion delay on the depth-8 trial was 374 ps mean and 420 ps at most, over th
 Not checked in this run
 -----------------------
 
-Detailed routing was started at four threads beside another routing run and had not
-finished when this record was written. Fast-corner hold on extracted parasitics, DRC,
+Detailed routing ran at four threads beside another routing run, then again from the
+global-routing database at twelve threads. The router's markers fell from 27,323 after
+its first pass to 5,277, 4,371 and 3,279 (part way through the fourth pass), when the
+run was stopped to free the machine. It was converging, but it did not finish, so this
+run has no routed database. Fast-corner hold on extracted parasitics, DRC,
 LVS, power and IR drop were not run on this database.

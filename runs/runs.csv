@@ -5,6 +5,6 @@ cts_tree (second tree),"same database, BUFx8/12/16f, clusters 30/45 um, own SRAM
 place_depth5,"RTL of 21:49, QUEUE_DEPTH 5",placement (ideal clocks),+92.7,0,+11.9,not routed,not routed,12625
 cts_tree (depth 5 second tree),"same placement, second tree settings",clock tree,+11.9,0,+7.1,not routed,not routed,not measured
 cts_tree (third tree),"same placement, root gate from the pin, ICGx4, padding trimmed",clock tree,+7.1,0,+7.1,not routed,not routed,not measured
-lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed route running),+1.6,0,+10.0,0,not routed,12681
+lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed route stopped in its 4th pass),+1.6,0,+10.0,0,"3,279 router markers, not finished",12681
 route_depth5,"RTL of 21:49, QUEUE_DEPTH 5, first tree settings",final (extracted),-43.4,-765,+1.0,0,0,13421
 run2,"RTL of about 22:45, QUEUE_DEPTH 5, committed tree and margins",clock tree (routing running),+42.2,0,+7.4,not routed,not routed,not measured

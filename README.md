@@ -22,6 +22,8 @@ every figure.
 | setup at SS after placement (ideal clocks, 5% derate, 30 ps uncertainty) | WNS no worse than about -50 ps | +43.8 ps, TNS 0 | flow run lead_p1 |
 | setup and hold after the clock tree and global routing (flow's estimate) | 0 | setup +1.6 ps, hold +10 ps | flow run lead_p1 |
 | global routing overflow | 0 | 0 | flow run lead_p1 |
+| detailed routing markers | 0 | 0 after 6 passes | flow run route_depth5 (RTL of the emitter before commit 6852e11) |
+| setup at SS on extracted parasitics (flow's extraction) | 0 | WNS -43.4 ps, TNS -765 ps, hold +1.0 ps | flow run route_depth5 |
 | SLVT share of cells | at most 25% | 8.3% | own script, clock-tree database of the depth-8 trial |
 | core clock insertion delay at SS | at most 350 ps | 385 to 536 ps (fails) | own script, clock-tree database of the depth-8 trial |
 | coverage of lines and branches | 90% | passes | `make ci` on a clean clone, commit 22097c3 |
@@ -38,12 +40,19 @@ sdc on its placed database.
 
 Open, each listed in `signoff/pending` where it has a key:
 
-- Detailed routing of run lead_p1 was started and had not converged at the
-  time of this README (27,323 router markers after its first pass, the usual
-  start on ASAP7). No GDS and no whole sign-off run exist yet, so slack on
-  extracted parasitics, DRC, LVS, power, IR drop, equivalence and gate-level
-  simulation are unmeasured.
-- The core clock insertion delay is over its 350 ps cap on the trial tree.
+- One depth-5 run (route_depth5, `runs/route_depth5.rst`) routed clean, but on
+  an RTL whose emitter still used its ready inputs directly, and it misses setup
+  by 43 ps after extraction with 204 slew misses. The flow now keeps 40 ps of
+  setup and 20% of slew and capacitance in hand at repair (commit ffc91ae);
+  no run with those margins has finished routing. Detailed routing of run
+  lead_p1 (current RTL) was converging (3,279 markers in its fourth pass) when
+  it was stopped. No whole sign-off run exists, so slack on sign-off's own
+  extraction, DRC, LVS, power, IR drop, equivalence and gate-level simulation
+  are unmeasured. The flow's own static drop estimate on route_depth5 is 5.7%,
+  against the 2% limit, so the grid will likely need strengthening.
+- The core clock insertion delay is over its 350 ps cap: 313 ps mean and
+  356 ps largest on estimated wires with the third tree, and 426 ps mean and
+  573 ps largest after extraction with the first tree (route_depth5).
 - Idle power has no figure, since it needs the full-load power of a whole
   sign-off run.
 - RTL freeze and the frozen outline are not declared, and the kit update ECO
