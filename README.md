@@ -8,7 +8,7 @@ out the sorted points and the node and leaf descriptors of the tree. The block
 is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
-![placed layout](runs/place_depth5.png)
+![placed layout of run route_depth5 at QUEUE_DEPTH 5: the two SRAM sets as column pairs around their channels](runs/place_depth5.png)
 
 The design is **not signed off**. The status below names the run and commit of
 every figure.
