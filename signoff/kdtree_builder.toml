@@ -18,3 +18,9 @@ model = ["tb/models/fakeram_256x64.v"]
 synth = "build/flow/results/asap7/kdtree_builder/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kdtree_builder/base/6_final.odb"
 gds = "build/flow/results/asap7/kdtree_builder/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after global placement; the RTL ties scan_out low"
