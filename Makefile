@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan picture flow-clean
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan picture flow-clean feed-points
 
 # stages; each starts from the database that the one before saved
 synth:
@@ -45,6 +45,13 @@ route:
 
 final:
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# sign-off power sources where the bumps land on the M9 straps (a generated file, committed)
+feed-points:
+	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/$(DESIGN).power.toml \
+		openroad -exit -no_init scripts/feed_points.tcl 2>&1 | tee $(WORK)/feed_points.log
+	git diff --exit-code signoff/$(DESIGN).power.toml
 
 # flow through placement, held to its constraints, floorplan and sign-off's early checks
 PLACED = $(RESULTS)/3_place.odb
@@ -93,6 +100,6 @@ ci: model-test
 
 # the whole level from a clean checkout to GDS, then the sign-off command and the own checks
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts route final
+	$(MAKE) --no-print-directory synth floorplan feed-points place cts route final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own-checks

@@ -135,7 +135,12 @@ The block's supply pins are on M9, and the chip feeds it where the accelerator's
 bumps land on its M9 straps. The block keeps its static IR drop within 2% per
 rail with each SRAM at 3 mW. Since drops in a hierarchy add, the chip must keep
 its own drop to the block's feed points within the rest of the chip-level
-budget. Idle standard-cell power, with both clocks running and no tile, is at
+budget. The drop is signed off with bumps at a 50 um pitch for each rail, the
+VSS array offset by half a pitch in both axes from the VDD array, and 16 um pads
+(positions in the specification, Power grid). The M9 straps run north to south
+at a 10.8 um pitch, so a bump array at another offset still lands on straps of
+both nets, but the top level must confirm the positions and give the block its
+real feed points. Idle standard-cell power, with both clocks running and no tile, is at
 most 15% of full load.
 
 Scan has eight chains, with chains 0 to 6 on ``core_clk`` and chain 7 on

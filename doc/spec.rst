@@ -688,22 +688,22 @@ supply pins on M9.
    * - M5
      - straps
      - 0.12 um
-     - 5.4 um
-     - sparse, signals cross
+     - 2.7 um
+     - signals cross
    * - M6
      - straps
      - 0.288 um
-     - 10.8 um
-     - sparse, signals cross
+     - 5.4 um
+     - signals cross
    * - M7
      - straps
-     - 0.544 um
-     - 21.6 um
-     - sparse, signals cross
+     - 1.088 um
+     - 10.8 um
+     - signals cross
    * - M8, M9
      - power only
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - M9 carries the supply pins
    * - M5 over SRAMs
      - SRAM supply
@@ -712,26 +712,43 @@ supply pins on M9.
      - joins the M4 supply pins, 1 um halo
 
 The vias between M6 and M7 and between M8 and M9 are spread wider than the
-default arrays, whose cut spacing breaks the via rules of those layers. The
-block is fed where the accelerator's bumps land on its M9 straps, and those feed
-points are written out as the sign-off power sources. Static IR drop is at most
-2% per rail, with each SRAM taken at 3 mW. Sign-off adds that figure to the SRAM
-Liberty's own small power, which reads slightly pessimistic.
+default arrays, whose cut spacing breaks the via rules of those layers. Static
+IR drop is at most 2% per rail, with each SRAM taken at 3 mW. Sign-off adds that
+figure to the SRAM Liberty's own small power, which reads slightly pessimistic.
+
+The straps on M5 to M7 are twice as dense as the platform's grid, and M8 and M9
+have half its pitch. The first routed run dropped 5.7% at 87 mW (the flow's own
+analysis at the slow corner, fed over the M9 pins), and nearly all of it was in
+M5 to M7. Global routing used under 30% of those layers, so the denser straps
+cost no routability. On that run's placement, with bumps as below, the flow's
+analysis gave 12.1 mV of worst drop on VDD with the old grid and 4.0 mV with
+this one, at the same estimated power.
+
+The block is fed where the accelerator's bumps land on its M9 straps. The plan
+assumes one bump array per rail at a 50 um pitch in x and y, with the VSS array
+offset from the VDD array by half a pitch in both axes, and 16 um pads. On this
+die the VDD bumps sit at x = 25, 75, 125 and 175 um and y = 25 and 75 um, and
+the VSS bumps at x = 50, 100 and 150 um and y = 50 and 100 um. Each bump feeds
+every strap of its net under its pad, at the pad's centre line and 6 um either
+side. ``scripts/feed_points.tcl`` writes these points from the floorplan
+database into ``signoff/kdtree_builder.power.toml``, the sign-off power sources.
+The integration notes ask the top level to confirm the bump positions.
 
 Clock tree
 ----------
 
 The core clock tree starts at the root gate, which is placed next to the
 ``core_clk`` pin on the south edge. It is built from ``BUFx8``, ``BUFx12`` and
-``BUFx16f`` (LVT) in clusters of at most 30 sinks within 45 um, with clock wires
-estimated on M5. Insertion delay, from the ``core_clk`` pin to every register
+``BUFx16f`` in clusters of at most 30 sinks within 45 um, with clock wires
+estimated on M5. The tree's buffers and every clock gate are SLVT, because with
+LVT the tree reached 390 to 420 ps at the slow corner before routing. Insertion delay, from the ``core_clk`` pin to every register
 and SRAM clock pin, is at most 350 ps at the slow corner, with the root and unit
 gates included. Port budgets count from the mean clock arrival at the registers,
 so the port registers sit near that mean.
 
 The SRAM clock pins are taken off the tree before it is built, so that the tree
 builder does not give the macros a tree of their own. After the tree is built,
-each SRAM clock pin gets a ``BUFx8`` of its own beside the pin, fed from the net
+each SRAM clock pin gets a ``BUFx8`` (SLVT) of its own beside the pin, fed from the net
 two levels above the leaf net that clocks most of its port registers. The pin
 then arrives about one clock buffer, some 30 ps, before those registers, which
 gives the SRAM input hold margin at the fast corner (see Main sizes and

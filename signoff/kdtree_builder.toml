@@ -1,6 +1,10 @@
-include = "signoff/kdtree_builder.limits.toml"
+include = ["signoff/kdtree_builder.limits.toml", "signoff/kdtree_builder.power.toml"]
 design = "design.json"
 patience = 4
+
+# flow run folder under build/flow (make RUN=...); "." is the default run
+[vars]
+run = "."
 
 [[mode]]
 name = "func"
@@ -15,9 +19,9 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 [files]
-synth = "build/flow/results/asap7/kdtree_builder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kdtree_builder/base/6_final.odb"
-gds = "build/flow/results/asap7/kdtree_builder/base/6_final.gds"
+synth = "build/flow/$run/results/asap7/kdtree_builder/base/1_2_yosys.v"
+odb = "build/flow/$run/results/asap7/kdtree_builder/base/6_final.odb"
+gds = "build/flow/$run/results/asap7/kdtree_builder/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

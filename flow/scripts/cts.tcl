@@ -19,7 +19,14 @@ if {$root_gate eq ""} {
 }
 
 # The RTL's clock gate is an ICGx1, too weak to drive the root net of the whole tree.
-$root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# Every clock gate is made SLVT like the tree's buffers.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_[LR]$} $master -> size]} {
+        $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    }
+}
+$root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 set pin_box [$clock_pin getBBox]
 set core [$block getCoreArea]

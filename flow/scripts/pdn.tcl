@@ -10,14 +10,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps on M5 to M7 are kept sparse, since signals cross them on those layers.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 4.0
+# Straps on M5 to M7 at twice the platform's density, M8 and M9 at half its pitch. The
+# first routed run's drop (5.7% at 87 mW, over the M9 pins) came mostly from M5 to M7,
+# and global routing used under 30% of those layers.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.16 -pitch 10.8 -offset 4.0
 
 # M8 and M9 carry power only
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 6.0 -extend_to_boundary
 
 # Vias between M6 and M7 and between M8 and M9 are spread beyond pdngen's default
 # arrays, whose cut spacing breaks the deck's rules (V6 and V8).

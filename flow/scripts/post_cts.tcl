@@ -114,7 +114,7 @@ dict for {name original} $::sram_clocks {
     set clock [$sram findITerm clk]
     set pin [$clock getBBox]
     set buffer_name "sram_clock_buffer_[regsub -all {[^0-9]} [lindex [split $name .] 0] {}]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $buffer_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $buffer_name]
     $buffer setLocation [expr {([$pin xMin] / $site_width) * $site_width}] [$pin yMin]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${buffer_name}_net"]
