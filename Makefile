@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan picture flow-clean feed-points
+.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan picture flow-clean feed-points
 
 # stages; each starts from the database that the one before saved
 synth:
@@ -42,6 +42,15 @@ cts:
 
 route:
 	$(ORFS) do-route
+
+# last repairs on the routed database, on extracted wires; the final stage then
+# starts from the repaired database
+# The routed timing equals sign-off's, so the margins are smaller than the earlier stages'.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 final:
 	$(ORFS) do-finish
@@ -100,6 +109,6 @@ ci: model-test
 
 # the whole level from a clean checkout to GDS, then the sign-off command and the own checks
 signoff:
-	$(MAKE) --no-print-directory synth floorplan feed-points place cts route final
+	$(MAKE) --no-print-directory synth floorplan feed-points place cts route eco final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own-checks

@@ -6,3 +6,11 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 # which no mode times.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Hold is repaired at the chain ends too, since shift mode times the scan ports
+# with a minimum delay of 0 at the mean clock arrival. Their setup budgets are
+# those of shift at 100 MHz, which this period can't show.
+unset_path_exceptions -from [get_ports scan_in[*]]
+unset_path_exceptions -to [get_ports scan_out[*]]
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]
