@@ -8,3 +8,4 @@ cts_tree (third tree),"same placement, root gate from the pin, ICGx4, padding tr
 lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed route stopped in its 4th pass),+1.6,0,+10.0,0,"3,279 router markers, not finished",12681
 route_depth5,"RTL of 21:49, QUEUE_DEPTH 5, first tree settings",final (extracted),-43.4,-765,+1.0,0,0,13421
 run2,"RTL of about 22:45, QUEUE_DEPTH 5, committed tree and margins",clock tree (routing running),+42.2,0,+7.4,not routed,not routed,not measured
+signoff_rd5 (sign-off run),"route_depth5 database, sign-off configuration of 591f47e",whole sign-off (drc and lvs not run: no GDS),-43.4,-765 (flow extraction),-56.1 (shift SS),0,"0 router markers, decks not run",7803
