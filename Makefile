@@ -110,5 +110,5 @@ ci: model-test
 # the whole level from a clean checkout to GDS, then the sign-off command and the own checks
 signoff:
 	$(MAKE) --no-print-directory synth floorplan feed-points place cts route eco final
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks

@@ -605,6 +605,32 @@ provisional outline, the design is synthesized again, and the outline is then
 sized from that netlist and fixed at RTL freeze. The estimate before any
 synthesis is a core of about 192 x 128 um (see Main sizes and margins).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6852e11, whose ``rtl/`` is unchanged in every later
+commit, with ``QUEUE_DEPTH`` 5. At the floorplan of flow run p2 the frozen
+netlist holds 7,160.2 um2 of standard cells (flops at ``SDFHx1`` size) and
+5,617.9 um2 of macros, which give the frozen outline below. After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - width x height
+     - area
+   * - die
+     - 191.16 x 127.44 um
+     - 24,361.4 um2
+   * - core
+     - 189.00 x 125.28 um
+     - 23,677.9 um2
+   * - utilization at the floorplan
+     - 
+     - 54.0% of the core
+
 Macros
 ------
 
@@ -1018,8 +1044,10 @@ sign-off command does not measure are checked by the project's own scripts in
      - signals on M1 to M7, M8 and M9 for power only
      - sign-off, floorplan check in CI
    * - outline
-     - near 3:2 at 54% starting utilization, fixed at RTL freeze
-     - floorplan check in CI
+     - die of 191.16 x 127.44 um (3:2, 54% utilization at the floorplan), fixed
+       at RTL freeze
+     - floorplan check in CI, sign-off figures ``die_width_um`` and
+       ``die_height_um``
 
 
 Kit update

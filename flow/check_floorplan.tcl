@@ -106,6 +106,13 @@ if {$utilization < 52.0 || $utilization > 60.0} {
     fail [format "utilization %.1f%% is not near 54%% (52 to 60 once placed)" $utilization]
 }
 
+# frozen outline (specification, RTL freeze)
+set die_box [$block getDieArea]
+set die_size [format "%.2f x %.2f" [um [$die_box dx]] [um [$die_box dy]]]
+if {$die_size ne "191.16 x 127.44"} {
+    fail "die is $die_size um, not the frozen 191.16 x 127.44 um"
+}
+
 # SRAM sets: banks 0 to 3 left of centre, 4 to 7 right, two columns of two each,
 # west column mirrored and east column upright, pin edges facing the channel
 set banks {}

@@ -68,5 +68,12 @@ configuration. It exits 1 with 170 failures, among them::
     FAIL set A east column is not two SRAMs one above the other
     FAIL 3507 standard cells inside SRAM keep-outs
 
+Since RTL freeze the check also holds the die to the frozen 191.16 x 127.44 um. On the
+placed database of run p2 it passes. On a copy whose die was widened by 1.08 um it
+fails, and the east pins then leave the die edge too (201 failures)::
+
+    FAIL die is 192.24 x 127.44 um, not the frozen 191.16 x 127.44 um
+    FAIL node_out_data[0] is on the inside edge on M4, not right on M4
+
 The early runs used a configuration with both modes and the scan insertion listed, ahead
 of the project's own sign-off configuration, which had neither yet.

@@ -1,8 +1,8 @@
 # project checks beyond the sign-off command
 
 OWN = build/own
-FLOW_RESULTS = build/flow/results/asap7/kdtree_builder/base
-SIGNOFF_OUT = build/signoff/kdtree_builder
+FLOW_RESULTS = $(RESULTS)
+SIGNOFF_OUT ?= build/signoff/kdtree_builder
 
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
