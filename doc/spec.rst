@@ -985,6 +985,79 @@ its own reference and the case files, and it has the runs below.
    * - ``random`` (two seeds)
      - random mixes of tiles, configurations, back-pressure and core resets
 
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off mutant check are not caught by the testbench. None of them can change a port of the block in the environment that the block gives its units, so no test at the ports can catch them. Each is checked instead at module level by ``make mutant-proofs``, which runs outside CI. The target writes the mutated copies of the RTL into ``build/formal/`` at run time from the exact source line, and it stops if that line has changed. It also runs a deliberately faulty case for each check, which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - evidence
+     - result
+   * - 106
+     - ``kdt_conflict_queue``, ``push_any`` stuck at 1 in the storage write enable
+     - miter of the original and the mutant, abc pdr
+     - proved
+   * - 16
+     - ``kdt_emitter``, data bit 3 inverted on the second write port of ``delta_store``, entry 5
+     - invariant on the original, abc pdr
+     - proved
+   * - 23
+     - ``kdt_emitter``, read address bit 2 inverted where ``position_column`` reads ``open_position[1]`` (it reads entry 5)
+     - random simulation beside the original
+     - not proved
+
+Mutant 106
+~~~~~~~~~~
+
+With the write enable stuck at 1, a cycle without a push writes ``in1_data`` into the entry at ``write_pointer``. That entry is free unless the queue is full. In a full queue it is the head, which is read out and freed at the same edge. The queue clock also stops while the queue is empty and nothing is pushed. The miter drives the original and the mutant from the same inputs and asserts after the first reset that ``out_valid`` and ``fill_high`` are equal, that ``out_valid`` matches the occupancy, and that ``out_data`` is equal whenever ``out_valid`` is asserted. abc pdr proves the miter in under 2 minutes. The faulty case writes ``in0_data`` on a push of lane 1 alone, and it fails in three steps.
+
+The proof assumes the following:
+
+* No push takes the occupancy of the queue above ``QUEUE_DEPTH`` (5). The scatter hold must ensure this.
+* The entry width is 2 bits. The data bits are stored and selected bit by bit and never steer the control.
+* Both copies start from the all-zero state, and ``test_enable`` and the reset are free inputs.
+* The clock gate is the project's behavioural model of ``ICGx1_ASAP7_75t_L``.
+
+Mutant 16
+~~~~~~~~~
+
+The first pair of a tile adds one delta to the delta queue, because it has no outer delta. Every later pair adds two, except the last pair of an odd tile, which adds one and ends the tile. The write pointer is therefore odd whenever both write ports are used, so the second port writes only even entries. Entry 5 is written by the first port alone, the mutated data never reaches the store, and the mutant behaves exactly like the original. abc pdr proves, on the original emitter, that the second port never writes while ``delta_write`` is even. A cover run shows that the second port does write (entry 0 after the pointer wraps) and that the last pair of an odd tile is reached. The faulty case removes the assumption on lane 1 below, and pdr finds a counterexample.
+
+The proof assumes that the read path behaves as follows:
+
+* Pairs arrive only between ``start`` and the last pair of the tile, never together with ``start``, and ``point_count`` is 1 to 1,024.
+* No pair arrives in the cycle after ``hold`` is asserted.
+* Lane 1 is invalid on the last pair of an odd tile and valid on every other pair.
+* Keys (code and point index) strictly ascend within a tile.
+
+Mutant 23
+~~~~~~~~~
+
+The mutant changes ``probe_position`` only while the probe selects the open subtree of split bit 1. It is expected to be equivalent for the following reason. Keys ascend strictly, so such a subtree holds at most four points. It is never a node, and its pending left leaf never spans more than 16 positions, so the engine never uses its position. A proof that the probe never holds bit 1 in the states and cycles that read it did not finish, and the mutant is therefore not proved equivalent. The evidence is a simulation of the original emitter beside both emitter survivors, comparing every output in every cycle. It runs 2,000 random tiles with a fixed seed (1 to 300 points and 1,024 points, with one code, up to nine codes, random codes or codes in the low bits), random gaps that respect the hold and random output ready. The environment above is checked as assertions on the original throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - mismatching cycles
+   * - mutant 16
+     - 0
+   * - mutant 23
+     - 0
+   * - faulty copy (the column of bit 5 reads entry 1)
+     - 62,702
+
+Probe bit 1 is set in 25,893 cycles of the run, so the mutated read is exercised. The whole target takes about 3 minutes.
+
+Limits
+~~~~~~
+
+These are module-level results. The queue occupancy bound and the emitter's read path environment are assumed at the module ports and are not proved at the top level. They rest on the scatter hold and on the read path rules of the tile schedule, which the top-level testbench exercises but does not prove. Mutant 23 has simulation evidence only.
+
 
 Targets
 =======

@@ -45,3 +45,9 @@ own-idle: own-xcheck
 own-ports:
 	mkdir -p $(OWN)
 	set -o pipefail; ODB=$(CTS_ODB) SPEF_DIR=$(CTS_SPEF_DIR) $(OPENROAD_OWN) scripts/port_skew.tcl 2>&1 | tee $(OWN)/port_skew.log
+
+# module-level proofs and simulation of the surviving mutants, outside ci
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	FORMAL_OUT=$(CURDIR)/build/formal tb/formal/run.sh

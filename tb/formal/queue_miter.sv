@@ -1,0 +1,75 @@
+module queue_miter
+  import kdt_pkg::*;
+#(
+  parameter int WIDTH = 2
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         test_enable,
+  input  logic                         in0_valid,
+  input  logic [WIDTH-1:0] in0_data,
+  input  logic                         in1_valid,
+  input  logic [WIDTH-1:0] in1_data
+);
+
+  logic                         original_valid;
+  logic                         mutant_valid;
+  logic [WIDTH-1:0] original_data;
+  logic [WIDTH-1:0] mutant_data;
+  logic                         original_fill;
+  logic                         mutant_fill;
+  logic [4:0]                   level;
+  logic [4:0]                   level_next;
+  logic                         started = 1'b0;
+
+  kdt_conflict_queue #(.WIDTH(WIDTH)) original (
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .in0_valid   (in0_valid),
+    .in0_data    (in0_data),
+    .in1_valid   (in1_valid),
+    .in1_data    (in1_data),
+    .out_valid   (original_valid),
+    .out_data    (original_data),
+    .fill_high   (original_fill)
+  );
+
+  kdt_conflict_queue_mutant #(.WIDTH(WIDTH)) mutant (
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .in0_valid   (in0_valid),
+    .in0_data    (in0_data),
+    .in1_valid   (in1_valid),
+    .in1_data    (in1_data),
+    .out_valid   (mutant_valid),
+    .out_data    (mutant_data),
+    .fill_high   (mutant_fill)
+  );
+
+  // occupancy as the queue counts it, to bound the pushes
+  assign level_next = level + 5'(in0_valid) + 5'(in1_valid) - 5'(level != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      level <= 5'd0;
+    end
+    else begin
+      level <= level_next;
+    end
+    started <= started | rst;
+  end
+
+  // the scatter hold keeps every queue within its depth
+  always_comb begin
+    if (!rst) assume (level_next <= 5'(QUEUE_DEPTH));
+    if (started) begin
+      assert (original_valid == mutant_valid);
+      assert (original_fill == mutant_fill);
+      assert (original_valid == (level != 5'd0));
+      if (original_valid) assert (original_data == mutant_data);
+    end
+  end
+
+endmodule
