@@ -46,6 +46,9 @@ route:
 # last repairs on the routed database, on extracted wires; the final stage then
 # starts from the repaired database
 # The routed timing equals sign-off's, so the margins are smaller than the earlier stages'.
+# The stage is not yet part of make signoff: on run p2e its incremental global route
+# gave every net a guide, and the detailed router then routed all of them again over
+# the old wires (about a million markers in its first pass).
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8
@@ -109,6 +112,6 @@ ci: model-test
 
 # the whole level from a clean checkout to GDS, then the sign-off command and the own checks
 signoff:
-	$(MAKE) --no-print-directory synth floorplan feed-points place cts route eco final
+	$(MAKE) --no-print-directory synth floorplan feed-points place cts route final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks

@@ -31,10 +31,10 @@ own-slvt:
 # insertion delay in func at SS, and the tree's slew in every mode and corner where the SDC limits it
 own-insertion:
 	mkdir -p $(OWN)
-	set -o pipefail; for mode in func shift; do for corner in SS TT FF; do \
+	set -o pipefail; status=0; for mode in func shift; do for corner in SS TT FF; do \
 		ODB=$(FINAL_ODB) SPEF_DIR=$(SPEF_DIR) MODE=$$mode CORNER=$$corner $(OPENROAD_OWN) scripts/insertion_delay.tcl \
-			2>&1 | tee $(OWN)/insertion_delay_$${mode}_$$corner.log || exit 1; \
-	done; done
+			2>&1 | tee $(OWN)/insertion_delay_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
 
 # the idle activity comes from the netlist run of the four-state bench
 own-idle: own-xcheck
