@@ -9,3 +9,5 @@ lead_p1,"RTL of 6852e11, flow of a48c63a, QUEUE_DEPTH 5",global route (detailed 
 route_depth5,"RTL of 21:49, QUEUE_DEPTH 5, first tree settings",final (extracted),-43.4,-765,+1.0,0,0,13421
 run2,"RTL of about 22:45, QUEUE_DEPTH 5, committed tree and margins",clock tree (routing running),+42.2,0,+7.4,not routed,not routed,not measured
 signoff_rd5 (sign-off run),"route_depth5 database, sign-off configuration of 591f47e",whole sign-off (drc and lvs not run: no GDS),-43.4,-765 (flow extraction),-56.1 (shift SS),0,"0 router markers, decks not run",7803
+p2,"frozen RTL (6852e11), flow of 5253cf0, denser grid, SLVT tree",final and whole sign-off,-7.7,-10.5 (flow extraction),-65.5 (shift SS),0,"0 router markers, 32 DRC (M7.W.2)",7649
+p2e (ECO),"copy of p2's routed database, eco of 7e53773",ECO detailed route stopped (1001608 markers at 30%),-7.7 before,not finished,-83.9 before (flow),not routed,not finished,not measured

@@ -8,63 +8,77 @@ out the sorted points and the node and leaf descriptors of the tree. The block
 is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
-![placed layout of run route_depth5 at QUEUE_DEPTH 5: the two SRAM sets as column pairs around their channels](runs/place_depth5.png)
+![routed layout of run p2: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p2.png)
 
-The design is **not signed off**. The status below names the run and commit of
-every figure.
+The design is **not signed off**. The whole sign-off of the routed run p2 ends
+in SIGNOFF FAIL with 24 checks passed and drc, slack, clocks and electrical
+failed; every miss is listed in `signoff/pending`. The RTL is frozen at commit
+6852e11 with `QUEUE_DEPTH` 5 and a die of 191.16 x 127.44 um.
 
 ## Targets and results
 
+Figures of run p2 come from the flow of commit 5253cf0 on the frozen RTL and
+from `signoff run signoff/kdtree_builder.toml -D run=p2 --out build/signoff/p2`
+with the configuration of commit 7e53773 (record `runs/route_p2.rst`).
+
 | target | limit | result | from |
 |---|---|---|---|
-| sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | bench run workload, commit 54eb397 |
-| placed standard cells | about 50,000 | 49,045 (`QUEUE_DEPTH` 5) | flow run lead_p1, RTL of commit 6852e11 |
-| setup at SS after placement (ideal clocks, 5% derate, 30 ps uncertainty) | WNS no worse than about -50 ps | +43.8 ps, TNS 0 | flow run lead_p1 |
-| setup and hold after the clock tree and global routing (flow's estimate) | 0 | setup +1.6 ps, hold +10 ps | flow run lead_p1 |
-| global routing overflow | 0 | 0 | flow run lead_p1 |
-| detailed routing markers | 0 | 0 after 6 passes | flow run route_depth5 (RTL of the emitter before commit 6852e11) |
-| setup at SS on extracted parasitics (flow's extraction) | 0 | WNS -43.4 ps, TNS -765 ps, hold +1.0 ps | flow run route_depth5 |
-| SLVT share of cells | at most 25% | 8.3% | own script, clock-tree database of the depth-8 trial |
-| core clock insertion delay at SS | at most 350 ps | 385 to 536 ps (fails) | own script, clock-tree database of the depth-8 trial |
-| coverage of lines and branches | 90% | passes | `make ci` on a clean clone, commit 22097c3 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 54eb397 |
+| sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | sign-off bench, run p2 |
+| placed standard cells | about 50,000 | 54,713 with clock tree and repair (50,897 synthesized) | sign-off, run p2 |
+| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0% | floorplan of run p2 |
+| setup, func, SS, 5% OCV, extracted | 0 | -7.7 ps, 2 endpoints (fails) | sign-off, run p2 |
+| hold, func, SS / TT / FF | 0 | +25.7 / +12.2 / -1.8 ps (fails at FF) | sign-off, run p2 |
+| hold, shift, SS / FF | 0 | -65.5 / -47.7 ps at the chain heads (fails) | sign-off, run p2 |
+| setup, shift, SS | 0 | +604 ps | sign-off, run p2 |
+| slew and capacitance | Liberty and SDC limits | 48 pins over the 320 ps slew limit at SS (fails) | sign-off, run p2 |
+| clock slew at TT | 60 ps | 237 ps at one register, 90 pins over (fails) | sign-off, run p2 |
+| port-register skew | 50 ps | 52.7 ps at `emitter.done` (fails) | sign-off, run p2 |
+| detailed routing markers | 0 | 0 after 8 passes | flow and sign-off, run p2 |
+| DRC | no class beyond a stock block's | 32 markers of M7.W.2 (fails) | sign-off, run p2 |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | sign-off, run p2 |
+| crossings | every crossing listed | 216 in 6 entries, pass | sign-off, run p2 |
+| static IR drop, bump feed points | at most 2% per rail | 1.82% (12.7 mV) | sign-off, run p2 |
+| power at TT on the workload | none | 60.0 mW (45.0 mW of it SRAMs at 3 mW each plus Liberty) | sign-off, run p2 |
+| idle standard-cell power | at most 15% of full load | 9.5% (1.42 of 14.99 mW) | `idle_power.tcl`, run p2 |
+| core clock insertion delay at SS | at most 350 ps | 260 to 375 ps, mean 316 ps (fails) | `insertion_delay.tcl`, run p2 |
+| SLVT share of cells | at most 25% | 9.75% | `slvt_share.tcl`, run p2 |
+| control outputs after reset | none unknown | none | `xcheck.sh` on the final netlist, run p2 |
+| coverage of lines and branches | 90% | 99.4% and 98.9% | sign-off, run p2 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off, run p2 |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the full RTL at
-`QUEUE_DEPTH` 5, the testbench with coverage and mutants, constraints in both
-modes, and the flow through placement and global routing with setup and hold
-met on estimated parasitics. `make ci` passed on a clean clone of commit
-22097c3, and the early sign-off passes lock, taps, constrained, exceptions and
-sdc on its placed database.
+Closed: the specification and interface, the reference model, the RTL (frozen),
+the testbench with coverage and mutants, constraints in both modes, scan with
+eight chains, the clock tree, routing to GDS, and the whole sign-off run on the
+routed database in both modes. LVS, equivalence, the RTL match, the gate-level
+bench, crossings, structure, power and IR drop pass. `make ci` passed on a clean
+clone of commit cd9493c (30 minutes at four threads).
 
-Open, each listed in `signoff/pending` where it has a key:
+Open, each listed in `signoff/pending`:
 
-- One depth-5 run (route_depth5, `runs/route_depth5.rst`) routed clean, but on
-  an RTL whose emitter still used its ready inputs directly, and it misses setup
-  by 43 ps after extraction with 204 slew misses. The flow now keeps 40 ps of
-  setup and 20% of slew and capacitance in hand at repair (commit ffc91ae);
-  no run with those margins has finished routing. Detailed routing of run
-  lead_p1 (current RTL) was converging (3,279 markers in its fourth pass) when
-  it was stopped. No whole sign-off run exists, so slack on sign-off's own
-  extraction, DRC, LVS, power, IR drop, equivalence and gate-level simulation
-  are unmeasured. The flow's own static drop estimate on route_depth5 is 5.7%,
-  against the 2% limit, so the grid will likely need strengthening.
-- The core clock insertion delay is over its 350 ps cap: 313 ps mean and
-  356 ps largest on estimated wires with the third tree, and 426 ps mean and
-  573 ps largest after extraction with the first tree (route_depth5).
-- Idle power has no figure, since it needs the full-load power of a whole
-  sign-off run.
-- RTL freeze and the frozen outline are not declared, and the kit update ECO
-  has not started.
+- Setup misses by 7.7 ps on two paths from ingest to the write data of bank 5.
+- Hold misses at the eight chain heads in shift (-65 ps), because the flow
+  constraints of run p2 cut every path from `scan_in`. The flow SDC now times
+  hold there. Two SI paths into `emitter.done` miss hold by 1.8 ps at FF.
+- 48 pins miss the 320 ps slew limit at SS.
+- `emitter.done` sits 100 um from the emitter, and the tree hung it on a trunk
+  net. Its clock pin sees 237 ps of slew at TT, which is over the 60 ps limit at
+  90 pins, and it arrives 52.7 ps from the mean, which is over the 50 ps port
+  skew limit.
+- The M7 straps (1.088 um) break the 0.64 um maximum width of M7 (32 DRC
+  markers). They must be 0.544 um, which will raise the drop from its 1.82%.
+- The insertion delay reaches 375 ps at SS, over the 350 ps limit, in the
+  scatter queues and the emitter.
+- `make eco` repairs the routed database, but its detailed route rerouted every
+  net on run p2e and was stopped, so it is not yet part of `make signoff`.
 - The worst-emission tiles alone take 5,504 (the bench's own) and 5,537 (the
-  model's case) cycles. The 5,500 target is
-  on the sustained workload, which meets it, but a stream of such tiles would
-  not.
-- Three mutants survive. Each is argued unobservable at the outputs (the
-  emitter's boundary queue is written at even entries only by first deltas, the
-  stack's position column is never read for split bits below 4, and a queue
-  never fills its last slot). These are arguments, not proofs.
+  model's case) cycles. The 5,500 target is on the sustained workload, which
+  meets it, but a stream of such tiles would not.
+- Three mutants survive. Two are proved equivalent at module level by
+  `make mutant-proofs` under assumptions on their environment, and the third has
+  simulation evidence only (specification, Surviving mutants).
+- The kit update ECO has not started.
 
 ## Layout of the repository
 
@@ -83,7 +97,8 @@ Open, each listed in `signoff/pending` where it has a key:
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts
 with the asap7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog and Python 3. Nothing is fetched at build time.
+KLayout, Verilator, Icarus Verilog and Python 3, and for `make mutant-proofs`
+SymbiYosys with ABC and Yices. Nothing is fetched at build time.
 
 ## Commands
 
@@ -97,5 +112,9 @@ constraint and floorplan checks, and the early sign-off on the placed database.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the
 sign-off command and the own checks. The stages can be run one by one with
-`make synth floorplan place cts route final`; each saves its database under
-`build/flow/`.
+`make synth floorplan place cts route final`. Each saves its database under
+`build/flow/`, or `build/flow/NAME` with `RUN=NAME`, and sign-off then takes
+`-D run=NAME`. `make feed-points` writes the sign-off power sources from the
+floorplan and fails if they differ from the committed file. `make eco` is the
+repair stage on the routed database (not yet usable, see above). `make
+mutant-proofs` runs the module-level proofs of the surviving mutants, outside CI.
