@@ -43,6 +43,7 @@ with the configuration of commit 7e53773 (record `runs/route_p2.rst`).
 | core clock insertion delay at SS | at most 350 ps | 260 to 375 ps, mean 316 ps (fails) | `insertion_delay.tcl`, run p2 |
 | SLVT share of cells | at most 25% | 9.75% | `slvt_share.tcl`, run p2 |
 | control outputs after reset | none unknown | none | `xcheck.sh` on the final netlist, run p2 |
+| scan shift through every chain | every bit right | 0 wrong on 8 chains (8,667 flops) | `scan_shift.sh` on the final netlist, run p2 |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | sign-off, run p2 |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off, run p2 |
 
