@@ -102,6 +102,6 @@ guides), and the detailed router routed all of them again over the old wires::
 The run was stopped there, and ``make signoff`` goes from route to final until
 the stage routes only the touched nets.
 
-The scan shift simulation (Icarus, the final netlist) shifted both directions of a
-known pattern through all eight chains with 0 wrong bits (chains 0 to 6 of 1,200 to
+The scan shift simulation (Icarus, the final netlist) shifted zeros, a walking
+one, ones, a walking zero and alternating bits through all eight chains with 0 wrong bits (chains 0 to 6 of 1,200 to
 1,195 flops on ``core_clk``, chain 7 of 272 flops on ``fabric_clk``).
