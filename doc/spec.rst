@@ -748,7 +748,10 @@ analysis at the slow corner, fed over the M9 pins), and nearly all of it was in
 M5 to M7. Global routing used under 30% of those layers, so the denser straps
 cost no routability. On that run's placement, with bumps as below, the flow's
 analysis gave 12.1 mV of worst drop on VDD with the old grid and 4.0 mV with
-this one, at the same estimated power.
+this one, at the same estimated power. Sign-off of run p2 read 1.82% with the
+bump feed points below. The 1.088 um M7 straps break the 0.64 um maximum width of
+M7 in the DRC deck (run p2), so the next run must carry that metal in narrower
+straps at a finer pitch.
 
 The block is fed where the accelerator's bumps land on its M9 straps. The plan
 assumes one bump array per rail at a 50 um pitch in x and y, with the VSS array
