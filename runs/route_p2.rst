@@ -65,6 +65,12 @@ static drop, bump feed points            1.82% (12.7 mV)
 clock latency (mean, SS), port skew      316 ps, 52.7 ps
 =======================================  ==========================================
 
+With the misses listed in the pending list (commit c852cb3), the run was made
+again as ``--out build/signoff/p2b`` (18 minutes at nine jobs)::
+
+    SIGNOFF OPEN kdtree_builder (not signed off): 25 passed; open: drc, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own scripts on the same database and parasitics: scan shift pass,
 four-state check pass, SLVT share 9.75%, idle standard-cell power 9.5% of full load (1.42 of 14.99
 mW), port skew before routing pass (worst 45.9 ps), insertion delay 260 to 375 ps

@@ -10,16 +10,17 @@ register port (`fabric_clk`), as one level named `kdtree_builder`.
 
 ![routed layout of run p2: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p2.png)
 
-The design is **not signed off**. The whole sign-off of the routed run p2 ends
-in SIGNOFF FAIL with 24 checks passed and drc, slack, clocks and electrical
-failed; every miss is listed in `signoff/pending`. The RTL is frozen at commit
+The design is **not signed off**. The whole sign-off of the routed run p2, in
+both modes, ends in SIGNOFF OPEN: 25 checks pass, and drc, slack, clocks and
+electrical fail, each miss listed in `signoff/pending`. The RTL is frozen at commit
 6852e11 with `QUEUE_DEPTH` 5 and a die of 191.16 x 127.44 um.
 
 ## Targets and results
 
 Figures of run p2 come from the flow of commit 5253cf0 on the frozen RTL and
 from `signoff run signoff/kdtree_builder.toml -D run=p2 --out build/signoff/p2`
-with the configuration of commit 7e53773 (record `runs/route_p2.rst`).
+with the configuration of commit 7e53773, run again with the pending list of
+commit c852cb3 as `--out build/signoff/p2b` (record `runs/route_p2.rst`).
 
 | target | limit | result | from |
 |---|---|---|---|
