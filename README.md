@@ -55,7 +55,8 @@ the testbench with coverage and mutants, constraints in both modes, scan with
 eight chains, the clock tree, routing to GDS, and the whole sign-off run on the
 routed database in both modes. LVS, equivalence, the RTL match, the gate-level
 bench, crossings, structure, power and IR drop pass. `make ci` passed on a clean
-clone of commit cd9493c (30 minutes at four threads).
+clone of commit c852cb3 (23 minutes at four threads). The commits after it change
+only the README, the run records and the specification.
 
 Open, each listed in `signoff/pending`:
 
