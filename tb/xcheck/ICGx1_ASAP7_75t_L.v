@@ -24,14 +24,7 @@ module ICGx1_ASAP7_75t_SL (
   output GCLK
 );
 
-  reg enable_latch;
-
-  // transparent while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
 
@@ -42,13 +35,6 @@ module ICGx4_ASAP7_75t_SL (
   output GCLK
 );
 
-  reg enable_latch;
-
-  // transparent while the clock is low
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
