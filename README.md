@@ -56,7 +56,8 @@ eight chains, the clock tree, routing to GDS, and the whole sign-off run on the
 routed database in both modes. LVS, equivalence, the RTL match, the gate-level
 bench, crossings, structure, power and IR drop pass. `make ci` passed on a clean
 clone of commit c852cb3 (23 minutes at four threads). The commits after it change
-only the README, the run records and the specification.
+only the README, the run records, the specification and the clock-gate model of
+the netlist benches, which CI does not run.
 
 Open, each listed in `signoff/pending`:
 
