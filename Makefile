@@ -49,7 +49,7 @@ route:
 # stalled at 58 markers and its later passes took 38 GB.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8
+		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 $(ECO_ARGS)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= build/kit
 KIT_THREADS ?= 3
 FROZEN_RUN ?= p2
-ECO_RUN ?= $(FROZEN_RUN)_eco
+ECO_RUN ?= $(if $(FROZEN_RUN),$(FROZEN_RUN)_eco,eco)
 FROZEN_RESULTS ?= build/flow/$(FROZEN_RUN)/results/asap7/kdtree_builder/base
 ECO_RESULTS ?= build/flow/$(ECO_RUN)/results/asap7/kdtree_builder/base
 FROZEN_ODB ?= $(FROZEN_RESULTS)/6_final.odb
@@ -18,7 +18,7 @@ KIT_CUT_OHMS ?= V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 
 KIT_OPENROAD = openroad -exit -no_init -threads $(KIT_THREADS)
 KIT_MARGIN = $(KIT_DIR)/margin
 
-.PHONY: kit kit-swap kit-checks kit-banned kit-count kit-margin
+.PHONY: kit kit-eco kit-swap kit-checks kit-banned kit-count kit-margin
 
 kit: $(KIT_DIR)/kit_swaps.tcl
 
@@ -32,6 +32,23 @@ kit-swap: kit
 	ODB=$(FROZEN_ODB) KIT_DIR=$(KIT_DIR) SWAP_LOG=$(KIT_DIR)/swap/kit_swap.tsv \
 		OUT_ODB=$(KIT_DIR)/swap/swapped.odb OUT_VERILOG=$(KIT_DIR)/swap/swapped.v \
 		$(KIT_OPENROAD) flow/scripts/kit_swap.tcl 2>&1 | tee $(KIT_DIR)/swap/kit_swap.log
+
+# the kit update's ECO: a copy of the frozen run's results, the swaps and the repair at
+# the updated capacitance by the routed repair stage, which routes only the nets it
+# touched, then fill and GDS as in the final stage
+ECO_WORK = build/flow/$(ECO_RUN)
+
+kit-eco: kit
+	test -s $(FROZEN_RESULTS)/5_route.odb -a -s $(FROZEN_RESULTS)/5_route.sdc
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)/results/asap7/kdtree_builder
+	cp -a $(FROZEN_RESULTS) $(ECO_WORK)/results/asap7/kdtree_builder/base
+	rm -f $(ECO_RESULTS)/6_*
+	$(MAKE) --no-print-directory eco RUN=$(ECO_RUN) \
+		ECO_ARGS="ECO_EDIT=$(CURDIR)/flow/scripts/kit_swap.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+		SWAP_LOG=$(CURDIR)/$(ECO_WORK)/kit_swap.tsv ECO_SET_RC=$(CURDIR)/$(KIT_DIR)/setRC.tcl \
+		RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules"
+	$(MAKE) --no-print-directory final RUN=$(ECO_RUN)
 
 # own checks of the ECO database
 kit-checks: kit-banned kit-count

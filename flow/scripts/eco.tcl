@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 
 # constraints and parasitics
 # The flow's constraints are read again, since the routed stage's copy predates the
@@ -10,6 +10,11 @@ read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
+}
+# An ECO for a changed technology (the kit update) sets its own layer RC for the
+# estimates of the repair; its extraction rules come in RCX_RULES.
+if {[env_var_exists_and_non_empty ECO_SET_RC]} {
+    source $::env(ECO_SET_RC)
 }
 
 proc extract {} {
@@ -65,6 +70,15 @@ foreach inst [$block getInsts] {
 }
 
 set before [net_shapes]
+
+# edits ahead of the repair (the kit update's swaps), sourced from ECO_EDIT
+# A cell whose master an edit changes is released for legalization below, and its
+# nets count as touched, since the record above holds the old masters.
+if {[env_var_exists_and_non_empty ECO_EDIT]} {
+    source $::env(ECO_EDIT)
+    extract
+    report_state "edited"
+}
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
