@@ -3,10 +3,11 @@
 # showed 138 ps of clock slew. The tree is estimated on M5, and routed from M4 up.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# wide clock wires
-# The deck's width tables allow no width between the minimum and 0.12 um on M4 and
-# M5 or 0.16 um on M6 and M7, so wider clock wires take those widths, at twice the
-# minimum spacing. On run p4's tree they took the latest arrival at SS from 358 to
-# 338 ps on global routes, against spacing alone.
-create_ndr -name clock_wide -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-assign_ndr -ndr clock_wide -all_clocks
+# clock wires at twice the minimum spacing
+# Wider clock wires must take the deck's next legal widths (0.12 um on M4 and M5,
+# 0.16 um on M6 and M7, no width between those and the minimum). On the placement of
+# runs p6 and p7 they overflowed the global route, which then took the rule off one
+# net at a time with 30 extra iterations for each, and neither run left global
+# routing. Twice the minimum spacing alone routed without overflow on p7's tree.
+create_ndr -name clock_space -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+assign_ndr -ndr clock_space -all_clocks

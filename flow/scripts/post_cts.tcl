@@ -207,42 +207,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "post_cts: $split wide tree nets split"
 
-# tree buffers at their sinks
-# The builder puts its branch buffers at the points of its H-tree, and on run p6 a
-# branch buffer of the emitter stood 30 um from the ten leaf buffers that it drives,
-# so that the wire carried their whole load at the far end (185 ps of slew at TT on
-# estimated wires). Each tree buffer that stands more than 10 um from the centre of
-# its sinks moves there, leaves first, so that the long wire carries one buffer's
-# input instead. The passes repeat, since a move changes the sinks of the net above.
-set moved_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set moves 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} {
-                lappend sinks $iterm
-            }
-        }
-        if {![llength $sinks]} continue
-        lassign [sink_box $sinks] x0 y0 x1 y1
-        set cx [expr {($x0 + $x1) / 2}]
-        set cy [expr {($y0 + $y1) / 2}]
-        lassign [$driver getAvgXY] found dx dy
-        if {abs($dx - $cx) + abs($dy - $cy) <= 10 * $dbu} continue
-        set buffer [$driver getInst]
-        $buffer setLocation $cx $cy
-        $buffer setPlacementStatus PLACED
-        incr moves
-    }
-    incr moved_buffers $moves
-    if {!$moves} break
-}
-puts "post_cts: $moved_buffers moves of tree buffers to the centre of their sinks"
-
 # far registers
 # A register that the builder clustered with sinks far away (emitter.done hung 100 um
 # from its buffer on run p2, at 237 ps of clock slew) gets a leaf buffer of its own
