@@ -18,3 +18,6 @@ x4/x5/x6 (trees),"p3's placement, clusters 30/40, 24/32, 40/60 with leaf splits,
 p2e2 (ECO),"copy of p2, eco.tcl with untouched nets held as special wires",ECO detailed route stopped (58 markers after 6 passes; a later try at 1953 after 2),-7.7 before,not finished,-83.9 before (flow),not routed,not finished,not measured
 p4,"flow of 23dc5f2 on p3's placement, clock wires twice the minimum width (not legal)",detailed route stopped in its second pass (39375 markers after the first),+40.1 (flow estimate at global route),0,+10.0 (flow estimate),0,not finished,7590 (standard cells at global route)
 p5,"p4's tree, clock wires at the legal widths 0.12 and 0.16 um",global route stopped after repair (GRT-0116 congestion),not read,not read,not read,0 before repair; congested after,not routed,not measured
+p6,"clean clone of ce2aee2, make signoff NUM_CORES=12",global route stopped (legal clock widths overflowed; rule dropped net by net),+39.1 (tree stage estimate),0,+4.8 (tree stage estimate),overflow (stopped),not routed,not measured
+p7,"p6's placement, tree buffers moved to the centre of their sinks",global route stopped (same overflow loop); measured with other clock rules,+46.0 (tree stage estimate),0,-0.1 (tree stage estimate),0 with the spacing rule (measurement),not routed,not measured
+p6b,"p6's placement and tree, measured with the spacing rule",global route (measurement only),not repaired,not repaired,not repaired,0,not routed,not measured
