@@ -1696,10 +1696,14 @@ A swap keeps the instance name and its nets. A split gives the output stage the
 instance name and the output net, and the input stage a new instance and net
 named after it with the suffix ``_kit`` (``_kit_net`` for the net). The swap
 script records every change in ``kit_swap.tsv`` and leaves the nets of every
-cell whose pin shapes changed in ``::eco_touched_nets`` for the routed repair. A
-change of flavour keeps the pin shapes, so its nets keep their wires. On run p2
-every swap is a change of size (14,646 touched nets), and 2,701 of the 7,323
-wider inverters overlap a neighbour until legalization. A split is not a change
+cell whose footprint changed in ``::eco_touched_nets``. A change of flavour keeps
+the pin shapes, so its nets keep their wires. So does ``INVx2`` in place of
+``INVx1``: its pins ``A`` and ``Y`` have exactly the shapes of ``INVx1``'s, in a
+cell one site wider on the right. The routed repair stage therefore judges a net
+by the shapes of its pins on the die, not by the masters of its cells, and an
+inverter whose added site was free (a filler) keeps its place and its wires. On run
+p2 every swap is a change of size, and 2,701 of the 7,323 wider inverters overlap a
+neighbour; legalization moves those, with every unchanged cell locked. A split is not a change
 of size, so the frozen logic check of the ECO would have to list it as an
 exception. The frozen netlist of run p2 needs no split.
 
@@ -1874,7 +1878,8 @@ frozen routed database.
    * - placement
      - no
      - an ``INVx2`` is one site wider than the ``INVx1`` that it replaces, so
-       legalization moves neighbours
+       legalization moves those that overlap a neighbour, and the repair adds
+       and moves cells
    * - M1 to M7
      - no
      - touched nets are routed again

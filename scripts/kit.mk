@@ -3,9 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= build/kit
 KIT_THREADS ?= 3
-FROZEN_RUN ?= p2
+# The frozen database is the one that make builds (RUN, build/flow by default), and
+# the ECO's run is eco beside it (build/flow/eco), or NAME_eco for RUN=NAME.
+FROZEN_RUN ?= $(RUN)
 ECO_RUN ?= $(if $(FROZEN_RUN),$(FROZEN_RUN)_eco,eco)
-FROZEN_RESULTS ?= build/flow/$(FROZEN_RUN)/results/asap7/kdtree_builder/base
+FROZEN_RESULTS ?= build/flow/$(if $(FROZEN_RUN),$(FROZEN_RUN)/)results/asap7/kdtree_builder/base
 ECO_RESULTS ?= build/flow/$(ECO_RUN)/results/asap7/kdtree_builder/base
 FROZEN_ODB ?= $(FROZEN_RESULTS)/6_final.odb
 FROZEN_NETLIST ?= $(FROZEN_RESULTS)/6_final.v

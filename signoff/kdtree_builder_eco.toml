@@ -2,11 +2,12 @@ include = ["signoff/kdtree_builder.limits.toml", "signoff/kdtree_builder.power.t
 design = "design.json"
 patience = 4
 
-# flow run folders under build/flow: the frozen routed run and the ECO run on it
-# (make RUN=... for the frozen run; the ECO writes build/flow/<frozen>_eco by default)
+# flow run folders under build/flow: the frozen routed run (make's own, build/flow)
+# and the ECO run on a copy of it (build/flow/eco); -D frozen=NAME -D run_eco=NAME_eco
+# for a run made with RUN=NAME
 [vars]
-frozen = "p2"
-run_eco = "p2_eco"
+frozen = "."
+run_eco = "eco"
 
 # corners at the updated capacitance, built by make kit into build/kit
 
@@ -52,8 +53,9 @@ built against, so they stay. The logic may change only by sizes, buffers and inv
 changes no function and every register keeps its name. The M8 and M9 supply mesh carries the bump feed points \
 and stays as it is. The netlist and the clock tree are not kept, because every banned cell is swapped and the \
 repair at the new capacitance sizes and buffers, also in the tree. Placement is not kept, because the \
-replacement of an x1 inverter is one site wider and legalization moves its neighbours. M7 is not held, so that \
-its straps can be narrowed to the deck's maximum width."""
+replacement of an x1 inverter is one site wider, so legalization moves those that overlap a neighbour, and the \
+repair adds and moves cells. M1 to M7 are not held, because the nets that the ECO touches are routed again on \
+them."""
 
 # Added and removed cells stay under 6% of the 54,713 frozen standard cells. Resized
 # cells include the one-for-one swaps of banned cells, so the own count judges them.

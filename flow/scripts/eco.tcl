@@ -38,15 +38,31 @@ proc report_state {label} {
     report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_$label.rpt
 }
 
-# pins, places and masters of every net, to find the nets that the repair touched
+# A pin counts by its shapes on the die, not by its cell's master: a swap that keeps
+# every pin where it was (a change of threshold voltage, or the kit update's INVx2
+# for INVx1, whose pins are those of INVx1 in a cell one site wider) leaves the
+# wires of its nets valid.
+proc pin_place {iterm} {
+    set box [$iterm getBBox]
+    return "[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+proc cell_place {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        lappend pins [pin_place $iterm]
+    }
+    return "[$inst getLocation] [$inst getOrient] [lsort $pins]"
+}
+
+# pins of every net, to find the nets that the repair touched
 proc net_shapes {} {
     set shapes {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set pins {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            lappend pins "[[$iterm getInst] getName] [pin_place $iterm]"
         }
         dict set shapes [$net getName] [lsort $pins]
     }
@@ -62,7 +78,7 @@ set block [ord::get_db_block]
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    dict set places [$inst getName] [cell_place $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -72,8 +88,8 @@ foreach inst [$block getInsts] {
 set before [net_shapes]
 
 # edits ahead of the repair (the kit update's swaps), sourced from ECO_EDIT
-# A cell whose master an edit changes is released for legalization below, and its
-# nets count as touched, since the record above holds the old masters.
+# A cell whose master an edit changes is released for legalization below. Where it
+# stays in place with the same pin shapes, its nets keep their wires.
 if {[env_var_exists_and_non_empty ECO_EDIT]} {
     source $::env(ECO_EDIT)
     extract
@@ -101,24 +117,30 @@ dict for {name master} $masters {
 }
 check_placement -verbose
 
-# new and moved cells, in bins of 1 um
+# signal pins of new and moved cells, and of cells whose pins changed, each widened
+# by 100 nm (two M2 tracks) for its access, in bins of 1 um
 set bins {}
+set pin_reach 100
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set place "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
-    set box [$inst getBBox]
-    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    for {set x [expr {[$box xMin] / 1000}]} {$x <= [$box xMax] / 1000} {incr x} {
-        for {set y [expr {[$box yMin] / 1000}]} {$y <= [$box yMax] / 1000} {incr y} {
-            dict lappend bins "$x $y" $cell
+    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set pin [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
+            [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+        lassign $pin x0 y0 x1 y1
+        for {set x [expr {$x0 / 1000}]} {$x <= $x1 / 1000} {incr x} {
+            for {set y [expr {$y0 / 1000}]} {$y <= $y1 / 1000} {incr y} {
+                dict lappend bins "$x $y" $pin
+            }
         }
     }
 }
 
 # touched nets
-# Every net that gained, lost or moved a pin, or whose cells changed master, loses
-# its wires and gets new guides from the incremental global route.
+# Every net that gained, lost or moved a pin, or whose pin shapes changed, loses its
+# wires and gets new guides from the incremental global route.
 set touched {}
 dict for {name pins} [net_shapes] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -332,8 +354,9 @@ proc reroute {net guides} {
 # new one takes its address.
 set decoder [odb::dbWireDecoder]
 
-# A wire on M1 or M2, or a via down to them, over a new or moved cell cannot give way
-# to the cell's pins, so its net is routed again.
+# A wire on M1 or M2, or a via down to them, at a pin of a new or moved cell cannot
+# give way to the pin's access, so its net is routed again. Run p2's kit update
+# rerouted 16,584 such nets when the whole cell counted rather than its pins.
 set crossing 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
@@ -348,7 +371,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "eco: $crossing more nets over new or moved cells routed again"
+puts "eco: $crossing more nets at pins of new or moved cells routed again"
 
 # tiles of 5 um along the guides of the nets to be routed, and one tile around them
 set tiles {}
