@@ -108,6 +108,46 @@ and 9 EOL keep-out on M2), which fits fixed wires over new cells. The run with
 neighbours was stopped at 11:11 UTC in its third pass, with 3 GB of memory left on
 the machine while a full detailed route ran beside it.
 
+Kit update on a copy of run p2
+------------------------------
+
+``make kit-eco FROZEN_RUN=p2 NUM_CORES=3`` copies p2's results to
+``build/flow/p2_eco`` and runs the stage with the kit swaps as its edit
+(``ECO_EDIT``), the updated extraction rules and the updated layer RC. It ran
+beside the detailed route of run p8, so each attempt was stopped before its
+router could take the memory that p8 needed.
+
+At the updated capacitance, before any change, p2 reads -33.9 ps of setup at SS
+(TNS -644.6 ps), -86.8 ps of hold (the scan-enable paths of the flow constraints),
+and 79 slew misses. After the 7,323 swaps of ``INVx1`` to ``INVx2`` (no split, no
+change of flavour) it reads -33.0 ps (TNS -266.9 ps) and 77 slew misses. The repair
+that follows inserted 1,432 buffers in 930 nets, nearly all for the fanout limit of
+24 that came into the flow constraints after p2 was placed, sized 68 cells (49 of
+them by threshold voltage) for setup and inserted 192 hold buffers. Legalization
+moved no cell more than 9.8 um.
+
+=============================================  ============  ============  ============
+rule for the nets to route                     touched nets  more at the   held nets
+                                                             new cells
+=============================================  ============  ============  ============
+a net is touched when a cell's master          17,337        16,584        not reached
+changes; whole cells count
+a net is touched when its pin shapes change;   8,860         20,525        27,592
+pins and 100 nm around them count
+the same; pin shapes alone count               8,860         14,223        33,894
+=============================================  ============  ============  ============
+
+Since ``INVx2`` has the pin shapes of ``INVx1``, the swaps that kept their place
+touch no net, and the touched nets fell to 8,860. The held wires that cross a pin
+of a new or moved cell still take in 14,223 more nets: M2 runs over nearly every
+pin. The first attempt's incremental global route also stopped in the router's
+loop that takes the clock rule off one net at a time (GRT-0273), with 17,337
+nets; the later ones routed globally without it.
+
+The last attempt reached detailed routing with 23,083 nets to route. Its first pass
+stood at 7,958 markers at 30% after about 25 minutes, at 19 GB and growing, and was
+stopped there, with 6 GB left on the machine beside p8's detailed route.
+
 Open items
 ----------
 
@@ -126,3 +166,6 @@ Open items
   sign-off's DRC on a repaired layout.
 - Clock nets carry a non-default rule in newer runs. Their held shapes take the
   rule's width, but rerouted clock nets were not seen.
+- For the kit update the stage routes 23,083 of p2's 55,352 nets, since held M2
+  wires run over the pins of the 2,701 moved inverters and the new buffers. That is
+  close to a whole route, and it has not been run to the end.

@@ -117,10 +117,11 @@ dict for {name master} $masters {
 }
 check_placement -verbose
 
-# signal pins of new and moved cells, and of cells whose pins changed, each widened
-# by 100 nm (two M2 tracks) for its access, in bins of 1 um
+# signal pins of new and moved cells, and of cells whose pins changed, in bins of 1 um
+# A reach of 100 nm around each pin (two M2 tracks) took in 20,525 held nets on the
+# kit update of run p2, more than the whole cells had; the pin shapes alone are used.
 set bins {}
-set pin_reach 100
+set pin_reach 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
@@ -356,7 +357,9 @@ set decoder [odb::dbWireDecoder]
 
 # A wire on M1 or M2, or a via down to them, at a pin of a new or moved cell cannot
 # give way to the pin's access, so its net is routed again. Run p2's kit update
-# rerouted 16,584 such nets when the whole cell counted rather than its pins.
+# rerouted 16,584 such nets when the whole cell counted rather than its pins. Where
+# a held wire still blocks a pin, the router stops in pin access (DRT-1231) and the
+# net is released below.
 set crossing 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
