@@ -855,10 +855,12 @@ After the tree is built the flow corrects four things that the builder leaves:
   level. On run p2 ``emitter.done`` hung on a branch net 100 um from its
   buffer and saw 237 ps of clock slew at TT.
 
-Clock nets are routed on M4 to M7, 0.12 um wide on M4 and M5 and 0.16 um on M6
-and M7 at twice the minimum spacing. Those are the next widths that the deck's
-width tables allow above the minimum, and twice the minimum width is not legal
-(run record "Clock tree of run p4"). The platform sets the clock layers
+Clock nets are routed on M4 to M7 at the minimum width and twice the minimum
+spacing. Twice the minimum width is not legal (run record "Clock tree of run p4"),
+and the next legal widths (0.12 um on M4 and M5, 0.16 um on M6 and M7) overflowed
+the global route on the placement of runs p6 and p7, where the router then took
+the rule off one clock net at a time and did not finish (run record "Clock trees of
+runs p6, p7 and p6b"). The platform sets the clock layers
 only in the floorplan session, so the clock nets of run p2 were routed mostly on
 M2 and M3. The fabric clock tree
 is small and serves the south strip.
@@ -979,7 +981,11 @@ global routing (280 and 345 ps of slew at TT on one net each). The wide wires
 of these rows are twice the minimum width, which the deck does not allow. With
 the legal widths that the flow now uses, run p4's tree gave 338 ps at SS on
 global routes, and with twice the spacing alone 358 ps and 134 ps of clock slew
-at TT. No detailed route has been run with the legal widths.
+at TT. No detailed route has been run with the legal widths. On the placement of
+run p6, the tree with twice the spacing alone gave 369.7 ps at SS on global routes
+(run p6b), and moving each tree buffer to the centre of its sinks cut the clock pins
+over 50 ps from 185 to 135 but took that figure to 452.7 ps (run p7), so the flow
+leaves the buffers where the builder puts them.
 
 Main sizes and margins
 ======================
