@@ -125,20 +125,22 @@ ci: model-test
 # the whole level from a clean checkout: the frozen database to GDS with its sign-off,
 # own checks and views, then the kit update's ECO on a copy of it with its own
 # sign-off configuration, own checks and views
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff-frozen signoff-eco
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+SIGNOFF_ARGS ?=
 
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen:
 	$(MAKE) --no-print-directory synth floorplan feed-points place cts route final
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory views-frozen
 
 signoff-eco:
 	$(MAKE) --no-print-directory kit-eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) \
-		$(if $(RUN),-D frozen=$(RUN) -D run_eco=$(RUN)_eco) --out $(ECO_SIGNOFF_OUT)
+		$(if $(RUN),-D frozen=$(RUN) -D run_eco=$(RUN)_eco) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory kit-checks
 	$(MAKE) --no-print-directory views-eco
