@@ -54,7 +54,7 @@ rules on M4 to M7 (ps, late arrivals of the core clock's registers):
 tree and clock rule                        latest SS  median SS  pins > 50    pins > 50
                                                                  ps at SS     ps at TT
 =========================================  =========  =========  ===========  ============
-p7, legal widths                           not finished
+p7, legal widths                           not read   not read   not read     not read
 p7, twice the minimum spacing              452.7      327.0      135          91
 p7, no rule                                not read   not read   not read     101
 p6b, twice the minimum spacing             369.7      313.8      185          not read
