@@ -21,3 +21,4 @@ p5,"p4's tree, clock wires at the legal widths 0.12 and 0.16 um",global route st
 p6,"clean clone of ce2aee2, make signoff NUM_CORES=12",global route stopped (legal clock widths overflowed; rule dropped net by net),+39.1 (tree stage estimate),0,+4.8 (tree stage estimate),overflow (stopped),not routed,not measured
 p7,"p6's placement, tree buffers moved to the centre of their sinks",global route stopped (same overflow loop); measured with other clock rules,+46.0 (tree stage estimate),0,-0.1 (tree stage estimate),0 with the spacing rule (measurement),not routed,not measured
 p6b,"p6's placement and tree, measured with the spacing rule",global route (measurement only),not repaired,not repaired,not repaired,0,not routed,not measured
+p8,"clean clone of ab722bd, make signoff NUM_CORES=12",detailed route stopped by the end of the work period (fifth pass at 197 markers at 30%),+9.4 (flow estimate at global route),0,not read,0,"34068, 7581, 6733, 313 markers after four passes",not measured

@@ -15,8 +15,8 @@ run p2, in both modes: SIGNOFF OPEN, with 25 checks passing and drc, slack, cloc
 and electrical failing, each miss listed in `signoff/pending`. The flow has changed
 since p2 to remove those misses. Run p8, the first `make signoff` of the current flow
 from a clean checkout with an empty `build/` (commit ab722bd, `NUM_CORES=12`), had
-passed global routing with no overflow and was in detailed routing when this
-README was last written (see Closed and open). The RTL is frozen at commit 6852e11
+passed global routing with no overflow and was in its fifth detailed-route pass
+at 197 markers when this README was last written (see Closed and open). The RTL is frozen at commit 6852e11
 with `QUEUE_DEPTH` 5 and a die of 191.16 x 127.44 um.
 
 ## Targets and results
@@ -43,7 +43,7 @@ synthesis, placement and tree are those of p6, figure for figure).
 | port-register skew | 50 ps | 52.7 ps at `emitter.done` (fails) | 32.9 ps at FF (tree stage estimate) | sign-off; `port_skew.tcl` |
 | core clock insertion delay at SS | at most 350 ps | 260 to 375 ps, mean 316 ps (fails) | at most 336.6 ps (tree stage estimate); 369.7 ps latest arrival on global routes (p6b) | `insertion_delay.tcl` |
 | global routing overflow | 0 | 0 | 0 (617,676 um) | flow |
-| detailed routing markers | 0 | 0 after 8 passes | 34,068 after the first pass; not finished | flow |
+| detailed routing markers | 0 | 0 after 8 passes | 34,068, 7,581, 6,733, 313 after four passes; not finished | flow |
 | DRC | no class beyond a stock block's | 32 markers of M7.W.2 (fails) | not run | sign-off |
 | LVS, equivalence, RTL match, gate-level bench | pass | pass | not run | sign-off |
 | crossings | every crossing listed | 216 in 6 entries, pass | not run | sign-off |
@@ -81,12 +81,13 @@ their sinks cost 83 ps of insertion on global routes (run p7), so neither is use
 
 Open, each listed in `signoff/pending` where sign-off measures it:
 
-- Run p8 has not finished. Its first detailed-route pass ended at 34,068 markers
-  (p2: 31,265) after about 65 minutes at 12 threads, with other runs beside it, and
-  its second pass was at 20,952 markers at 70% after 47 minutes. No sign-off, own
-  check or layout picture of the current flow exists yet, so every miss of run p2
-  stays open in `signoff/pending` and no target of the closure is shown met on
-  sign-off parasitics.
+- Run p8 has not finished. Its detailed route converged like p2's: 34,068,
+  7,581, 6,733 and 313 markers after its first four passes (p2: 31,265, 7,368,
+  6,508, 372), about four hours at 12 threads with other runs beside it for the
+  first two hours, and its fifth pass stood at 197 markers at 30% when the work
+  period ended, which stopped it. No sign-off, own check or layout picture of the
+  current flow exists yet, so every miss of run p2 stays open in `signoff/pending`
+  and no target of the closure is shown met on sign-off parasitics.
 - Clock tree: at the tree stage run p8 passes the insertion and port-skew scripts
   (estimated wires), but on global routes of the same tree the latest arrival at SS
   is 369.7 ps (run p6b), and 75 clock pins are over 55 ps at TT at the tree stage.
