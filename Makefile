@@ -141,6 +141,6 @@ signoff-frozen:
 signoff-eco:
 	$(MAKE) --no-print-directory kit-eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) \
-		$(if $(RUN),-D frozen=$(RUN) -D run_eco=$(RUN)_eco) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+		-D frozen=$(if $(FROZEN_RUN),$(FROZEN_RUN),.) -D run_eco=$(ECO_RUN) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory kit-checks
 	$(MAKE) --no-print-directory views-eco

@@ -121,15 +121,13 @@ check_placement -verbose
 # A reach of 100 nm around each pin (two M2 tracks) took in 20,525 held nets on the
 # kit update of run p2, more than the whole cells had; the pin shapes alone are used.
 set bins {}
-set pin_reach 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
         set box [$iterm getBBox]
-        set pin [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
-            [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
+        set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         lassign $pin x0 y0 x1 y1
         for {set x [expr {$x0 / 1000}]} {$x <= $x1 / 1000} {incr x} {
             for {set y [expr {$y0 / 1000}]} {$y <= $y1 / 1000} {incr y} {
