@@ -45,7 +45,7 @@ route:
 
 # last repairs on the routed database, on extracted wires; only the nets that the
 # repair changed are routed again, and the final stage starts from the result
-# The stage is not yet part of make signoff: on a copy of run p2 its detailed route
+# make kit-eco runs it for the kit update. On a copy of run p2 its detailed route
 # stalled at 58 markers and its later passes took 38 GB.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

@@ -22,3 +22,4 @@ p6,"clean clone of ce2aee2, make signoff NUM_CORES=12",global route stopped (leg
 p7,"p6's placement, tree buffers moved to the centre of their sinks",global route stopped (same overflow loop); measured with other clock rules,+46.0 (tree stage estimate),0,-0.1 (tree stage estimate),0 with the spacing rule (measurement),not routed,not measured
 p6b,"p6's placement and tree, measured with the spacing rule",global route (measurement only),not repaired,not repaired,not repaired,0,not routed,not measured
 p8,"clean clone of ab722bd, make signoff NUM_CORES=12",detailed route stopped by the end of the work period (fifth pass at 197 markers at 30%),+9.4 (flow estimate at global route),0,not read,0,"34068, 7581, 6733, 313 markers after four passes",not measured
+p9,"clean clone of 1fec118, make -k signoff NUM_CORES=12 SIGNOFF_ARGS=--record","final and whole sign-off (SIGNOFF FAIL, 22 checks pass)",-20.3,-302.5,-20.0 (shift FF),0,"0 router markers, 0 judged DRC markers",7729
