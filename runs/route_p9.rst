@@ -9,8 +9,10 @@ the die of 191.16 x 127.44 um, the 0.544 um M7 straps, the designed top of the c
 tree, clock wires at twice the minimum spacing on M4 to M7, the fanout limit of 24,
 and the flow constraints that time hold from ``scan_in`` and to ``scan_out``.
 
-Up to global routing it repeats run p8 figure for figure at the same thread count
-(run record "Clock trees of runs p6, p7 and p6b"). Its sign-off ended in SIGNOFF
+Up to global routing it repeats run p8 at the same thread count: the cell and
+buffer counts, the tree's slacks, the global route's wire length and its repair
+tables read from p9's logs are p8's (run record "Clock trees of runs p6, p7 and
+p6b"). The figures below are read from p9's own logs. Its sign-off ended in SIGNOFF
 FAIL, so ``make`` stopped the frozen half before its own checks and views; those
 ran afterwards as ``make own-checks`` and ``make views-frozen`` in the same clone.
 The kit update's half (``make signoff-eco``) started on the frozen database when the
@@ -30,12 +32,11 @@ Flow figures
 stage                                    result
 =======================================  ==========================================
 synthesis                                50,905 cells
-placement                                55.2% after placement
 clock tree (estimate)                    setup +39.1 ps, hold +4.8 ps, 2,301 hold
                                          buffers
-global route                             0 overflow, 617,676 um; setup +9.4 ps at
-                                         the 40 ps repair margin (estimated wires),
-                                         748 repair and 901 hold buffers
+global route                             0 overflow, 617,676 um; 748 repair and
+                                         901 hold buffers, repair tables line for
+                                         line those of run p8
 detailed route                           34,068, 7,581, 6,733, 313, 22, 10, 10, 0
                                          markers in eight passes; 3 h 52 min at 12
                                          threads, 24.3 GB peak; 511,411 um, 731,371

@@ -50,7 +50,7 @@ commit 5253cf0 and its sign-off with the pending list of commit c852cb3 (run rec
 | detailed routing markers | 0 | 0 after 8 passes | 0 after 8 passes (3 h 52 min at 12 threads) | flow |
 | DRC | no class beyond a stock block's | 32 markers of M7.W.2 (fails) | none judged | sign-off |
 | LVS, equivalence, RTL match, gate-level bench | pass | pass | pass | sign-off |
-| crossings | every crossing listed | 216 in 6 entries, pass | the two reset pins unlisted in shift (fails); passes with the configuration of this commit (`--only crossings`) | sign-off |
+| crossings | every crossing listed | 216 in 6 entries, pass | the two reset pins unlisted in shift (fails); passes with the configuration of commit d78bf2c (`--only crossings` on run p9) | sign-off |
 | static IR drop, bump feed points | at most 2% per rail | 1.82% | 1.84% | sign-off |
 | power at TT on the workload | none | 60.0 mW | 60.3 mW | sign-off |
 | idle standard-cell power | at most 15% of full load | 9.5% | 9.9% (1.517 of 15.344 mW) | `idle_power.tcl` |
@@ -59,8 +59,8 @@ commit 5253cf0 and its sign-off with the pending list of commit c852cb3 (run rec
 | scan shift through every chain | every bit right | 0 wrong on 8 chains (8,667 flops) | 0 wrong on 8 chains (8,667 flops) | `scan_shift.sh` on the final netlist |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | 99.4% and 98.9% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| surviving mutants | proved or killed | 16, 23 and 106 proved at module level | environment asserted in all 12 runs of the bound testbench | `make mutant-proofs`; `make own-bound` |
-| hold begun in every reachable read phase | all 10 | all 10 | all 10 | `make own-bound` |
+| surviving mutants | proved or killed | 16, 23 and 106 proved at module level (commit f8ff07e) | the proofs' environment asserted in all 12 runs of the bound testbench | `make mutant-proofs`; `make own-bound` |
+| hold begun in every reachable read phase | all 10 | all 10 (commit f8ff07e) | `make own-bound` passes in run p9's own checks (12 runs) | `make own-bound` |
 | setup at SS after the kit update's capacitance | margin measured | -33.9 ps (-26.2 ps from the capacitance) | not run | `make kit-margin` |
 
 ## Closed and open
@@ -99,8 +99,8 @@ Open, each listed in `signoff/pending`:
   (`make eco`) routes only the nets it touches and judges a net by its pin shapes,
   but it has not finished a detailed route on any database (run record "Routed
   repair on run p2"), so none of them was repaired.
-- Crossings: run p9's configuration listed the reset pins for func only. This
-  commit lists them in both modes; the crossings check alone passes on run p9
+- Crossings: run p9's configuration listed the reset pins for func only. Commit
+  d78bf2c lists them in both modes; the crossings check alone passes on run p9
   with it, and the whole sign-off has not run with it.
 - Kit update (`make signoff-eco`): `make kit-eco` started on run p9's database
   after its sign-off. It swapped 7,351 banned cells one for one (no split),
