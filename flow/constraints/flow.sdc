@@ -2,10 +2,15 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 
 # scan for repair
 # The flow leaves scan_en free so that hold repair also sees the shift paths
-# into SI. Its own paths to SE pins and clock gates have the 10 ns budget of
-# shift mode, which times them, and no path at this period.
+# into SI. Its own paths to SE pins and clock gates have the 10 ns setup budget
+# of shift mode, which times them, and no setup path at this period. Their hold
+# is that of shift mode: a minimum delay of 0 at the mean clock arrival of each
+# clock. With the whole port cut, run p9 missed hold in shift by 20 ps at FF at
+# one SE pin 25 um from the port's input buffer, which no repair had seen.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Hold is repaired at the chain ends too, since shift mode times the scan ports
 # with a minimum delay of 0 at the mean clock arrival. Their setup budgets are
