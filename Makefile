@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route eco vt-eco final ci-flow check-floorplan picture flow-clean feed-points
+.PHONY: synth floorplan place cts route route-repair eco vt-eco final ci-flow check-floorplan picture flow-clean feed-points
 
 # stages; each starts from the database that the one before saved
 synth:
@@ -52,6 +52,21 @@ eco:
 		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 $(ECO_ARGS)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+# routed repair of the frozen run, from the route stage's database each time: clock pins
+# over the slew target at TT get leaf buffers of their own, then slew, capacitance, setup
+# and hold are repaired on extracted wires, and only the nets that changed are routed again
+CLOCK_SLEW_TARGET_PS ?= 50
+
+route-repair:
+	test -s $(RESULTS)/5_3_fillcell.odb -a -s $(RESULTS)/5_1_grt.sdc
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	ODB=$(RESULTS)/5_route.odb OUT=$(WORK)/clock_leaves.txt LIMIT_PS=$(CLOCK_SLEW_TARGET_PS) \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_leaves.tcl 2>&1 | tee $(WORK)/clock_leaves.log
+	grep -q "^clock_leaves: " $(WORK)/clock_leaves.log
+	$(MAKE) --no-print-directory eco ECO_ARGS="ECO_INSERT=$(CURDIR)/flow/scripts/clock_leaves_edit.tcl \
+		CLOCK_LEAVES=$(CURDIR)/$(WORK)/clock_leaves.txt"
 
 # setup repair on the routed database by threshold swaps alone, which keep every
 # footprint and pin, so no wire is routed again and the sign-off parasitics of the
@@ -133,7 +148,7 @@ SIGNOFF_ARGS ?=
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen:
-	$(MAKE) --no-print-directory synth floorplan feed-points place cts route final
+	$(MAKE) --no-print-directory synth floorplan feed-points place cts route route-repair final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory views-frozen

@@ -96,6 +96,11 @@ if {[env_var_exists_and_non_empty ECO_EDIT]} {
     report_state "edited"
 }
 global_route -start_incremental
+# edits that add cells and nets (the frozen run's clock leaf buffers), sourced from
+# ECO_INSERT once the incremental global route has started, so that it routes their nets
+if {[env_var_exists_and_non_empty ECO_INSERT]} {
+    source $::env(ECO_INSERT)
+}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

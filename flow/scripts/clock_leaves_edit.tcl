@@ -1,0 +1,103 @@
+# Edit of the routed repair (eco.tcl, ECO_INSERT): leaf buffers for the clock pins over
+# the slew target, as listed by clock_leaves.tcl in CLOCK_LEAVES.
+#
+# The pins over the target on one net are grouped by distance: a pin within 12 um of a
+# group's first pin joins it. Each group gets an SLVT buffer at its centre (BUFx4 for up
+# to six pins, BUFx8 above), and legalization in eco.tcl places it on a free site.
+# A net driven by a clock buffer feeds the new buffer from that buffer's own input net,
+# so the pins keep their tree level; a net driven by a clock gate feeds it from the
+# gate's output net, so that no pin leaves its gate. The feed and leaf nets change
+# pins, so eco.tcl routes them again.
+
+if {![info exists ::env(CLOCK_LEAVES)] || ![file isfile $::env(CLOCK_LEAVES)]} {
+    error "clock_leaves_edit: no list of clock pins (CLOCK_LEAVES)"
+}
+set ::clock_leaves_block [ord::get_db_block]
+set ::clock_leaves_pins {}
+set stream [open $::env(CLOCK_LEAVES)]
+while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 4} {
+        error "clock_leaves_edit: unparsed line: $line"
+    }
+    lassign $line pin net driver slew
+    dict lappend ::clock_leaves_pins $net $pin
+}
+close $stream
+
+proc clock_leaves_location {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+set ::clock_leaves_index 0
+set ::clock_leaves_reach [expr {12 * [$::clock_leaves_block getDbUnitsPerMicron]}]
+dict for {net_name pin_names} $::clock_leaves_pins {
+    set net [$::clock_leaves_block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "clock_leaves_edit: no net $net_name"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "clock_leaves_edit: net $net_name has no driver"
+    }
+    set driver_master [[$driver getInst] getMaster]
+    if {[string match BUF* [$driver_master getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match ICG* [$driver_master getName]]} {
+        set feed $net
+    } else {
+        error "clock_leaves_edit: net $net_name is driven by [$driver_master getName], neither a clock buffer nor a gate"
+    }
+    set iterms {}
+    foreach pin_name $pin_names {
+        set iterm [$::clock_leaves_block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+            error "clock_leaves_edit: $pin_name is not on $net_name"
+        }
+        lappend iterms $iterm
+    }
+    while {[llength $iterms]} {
+        set first [lindex $iterms 0]
+        lassign [$first getAvgXY] found fx fy
+        set group {}
+        set rest {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $fx) + abs($y - $fy) <= $::clock_leaves_reach} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set iterms $rest
+        set size [expr {[llength $group] > 6 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+        set name "clock_leaf_buffer_$::clock_leaves_index"
+        set buffer [odb::dbInst_create $::clock_leaves_block [[ord::get_db] findMaster $size] $name]
+        lassign [clock_leaves_location $group] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $::clock_leaves_block "${name}_net"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        puts "clock_leaves_edit: $name ($size) drives [llength $group] pins of $net_name, fed from [$feed getName]"
+        incr ::clock_leaves_index
+    }
+}
+puts "clock_leaves_edit: $::clock_leaves_index leaf buffers"
