@@ -49,7 +49,7 @@ route:
 # stalled at 58 markers and its later passes took 38 GB.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 $(ECO_ARGS)
+		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 CUT_OHMS="$(KIT_CUT_OHMS)" $(ECO_ARGS)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
@@ -62,7 +62,7 @@ route-repair:
 	test -s $(RESULTS)/5_3_fillcell.odb -a -s $(RESULTS)/5_1_grt.sdc
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
-	ODB=$(RESULTS)/5_route.odb OUT=$(WORK)/clock_leaves.txt LIMIT_PS=$(CLOCK_SLEW_TARGET_PS) \
+	ODB=$(RESULTS)/5_route.odb OUT=$(WORK)/clock_leaves.txt LIMIT_PS=$(CLOCK_SLEW_TARGET_PS) CUT_OHMS="$(KIT_CUT_OHMS)" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_leaves.tcl 2>&1 | tee $(WORK)/clock_leaves.log
 	grep -q "^clock_leaves: " $(WORK)/clock_leaves.log
 	$(MAKE) --no-print-directory eco ECO_ARGS="ECO_INSERT=$(CURDIR)/flow/scripts/clock_leaves_edit.tcl \

@@ -1,19 +1,19 @@
 # Clock pins of the routed database over the clock slew target at TT, for the routed
 # repair.
-# usage: ODB=5_route.odb OUT=clock_leaves.txt LIMIT_PS=50 \
+# usage: ODB=5_route.odb OUT=clock_leaves.txt LIMIT_PS=50 CUT_OHMS='V1 17.2 ...' \
 #            openroad -exit -no_init flow/scripts/clock_leaves.tcl
 #
 # The specification's clock-pin slew limit (60 ps) holds at TT on extracted wires, where
 # the tree stage's estimate on M5 cannot see a leaf net that global routing sent around
 # the SRAMs. The routed database is extracted with the platform's rules (the via
-# resistances set as sign-off sets them), timed at TT in functional mode, and every
+# resistances in CUT_OHMS, as sign-off sets them), timed at TT in functional mode, and every
 # clock pin of a register, clock gate or SRAM whose slew exceeds LIMIT_PS is written
 # to OUT, one Tcl list a line: the pin, its net, the net's driver, and its slew in ps.
 # The edit of the routed repair (clock_leaves_edit.tcl) gives those pins leaf buffers
 # of their own.
 
 set check clock_leaves
-foreach name {ODB OUT} {
+foreach name {ODB OUT CUT_OHMS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $check: $name is not set"
         exit 1
@@ -29,7 +29,7 @@ set ::env(CORNERS) TT
 set ::env(MODE) func
 set ::env(SPEF_DIR) estimate
 source [file join [file dirname [info script]] .. .. scripts load_layout.tcl]
-dict for {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+dict for {layer ohms} $::env(CUT_OHMS) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X

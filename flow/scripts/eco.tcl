@@ -17,11 +17,34 @@ if {[env_var_exists_and_non_empty ECO_SET_RC]} {
     source $::env(ECO_SET_RC)
 }
 
+# extract_parasitics drops the router's patches from the wires that it reads, which
+# the database then keeps, so each extraction runs on a copy of the database in a
+# session of its own. The cut layers there get the via resistances that sign-off
+# sets (CUT_OHMS), which the technology LEF leaves out.
 proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach name {CUT_OHMS RCX_RULES} {
+        if {![env_var_exists_and_non_empty $name]} {
+            error "eco: $name is not set"
+        }
+    }
+    set stem $::env(RESULTS_DIR)/5_4_eco_extract
     set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
-    write_spef $spef
+    file delete -force $spef
+    write_db $stem.odb
+    set script [open $stem.tcl w]
+    puts $script "read_db $stem.odb"
+    puts $script "dict for {layer ohms} {$::env(CUT_OHMS)} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $script "write_spef $spef"
+    close $script
+    if {[catch {exec openroad -exit -no_init -threads 1 $stem.tcl > $stem.log 2>@1} message]} {
+        error "eco: extraction failed ($stem.log): $message"
+    }
+    if {![file isfile $spef] || [file size $spef] == 0} {
+        error "eco: extraction wrote no parasitics ($stem.log)"
+    }
+    file delete $stem.odb
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -459,8 +482,8 @@ if {![design_is_routed]} {
     error "eco: unrouted nets after the repair"
 }
 
-extract
-report_state "repaired"
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract
+report_state "repaired"
