@@ -84,7 +84,11 @@ dict for {net_name pin_names} $::clock_leaves_pins {
         set iterms $rest
         set size [expr {[llength $group] > 6 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
         set name "clock_leaf_buffer_$::clock_leaves_index"
-        set buffer [odb::dbInst_create $::clock_leaves_block [[ord::get_db] findMaster $size] $name]
+        set master [[ord::get_db] findMaster $size]
+        if {$master eq "NULL"} {
+            error "clock_leaves_edit: no master $size in the database"
+        }
+        set buffer [odb::dbInst_create $::clock_leaves_block $master $name]
         lassign [clock_leaves_location $group] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

@@ -180,40 +180,10 @@ dict for {name pins} [net_shapes] {
 puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# untouched nets as fixed shapes
-# The detailed router takes every routed net as its own work and checks and repairs
-# it again. On this database that gave millions of markers and a crash in its first
-# pass, and guides on every net only add to it. The untouched nets therefore lose
-# their guides for the time being and become special nets, which the router treats
-# like the power grid and whose own wiring it does not read. Near the nets to be
-# routed their shapes are copied into special wires, so that they stay obstacles.
-proc set_aside_guides {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    return $guides
-}
-
-proc restore_guides {net guides} {
-    foreach fields [lreverse $guides] {
-        lassign $fields layer via_layer x0 y0 x1 y1 congested jumper on_term
-        set box [odb::new_Rect $x0 $y0 $x1 $y1]
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        odb::delete_Rect $box
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $on_term
-    }
-}
-
 # Segments and patches come as {layer direction x0 y0 x1 y1}, vias as {via x y}.
 # Patch offsets (RECT) are read from the raw wire data, since the decoder gives them
-# only through reference arguments. A special wire needs an even width, so a patch
-# that is odd both ways is taken 1 nm taller.
+# only through reference arguments. A patch that is odd both ways is taken 1 nm
+# taller, which the extents below do not notice.
 proc wire_shapes {wire decoder} {
     set patches {}
     for {set i 0} {$i < [$wire length]} {incr i} {
@@ -322,61 +292,6 @@ proc over_cells {bins x0 y0 x1 y1} {
     return 0
 }
 
-proc mark_tiles {tiles_name x0 y0 x1 y1} {
-    upvar $tiles_name tiles
-    for {set x [expr {$x0 / 5000 - 1}]} {$x <= $x1 / 5000 + 1} {incr x} {
-        for {set y [expr {$y0 / 5000 - 1}]} {$y <= $y1 / 5000 + 1} {incr y} {
-            dict set tiles "$x $y" 1
-        }
-    }
-}
-
-proc in_tiles {tiles x0 y0 x1 y1} {
-    for {set x [expr {$x0 / 5000}]} {$x <= $x1 / 5000} {incr x} {
-        for {set y [expr {$y0 / 5000}]} {$y <= $y1 / 5000} {incr y} {
-            if {[dict exists $tiles "$x $y"]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-proc hold_wires {net shapes tiles} {
-    set swire NULL
-    foreach shape $shapes {
-        if {![in_tiles $tiles {*}[lrange [shape_box $shape] 0 3]]} continue
-        if {$swire eq "NULL"} {
-            set swire [odb::dbSWire_create $net ROUTED]
-        }
-        if {[llength $shape] == 3} {
-            set box [odb::dbSBox_create $swire {*}$shape STRIPE]
-        } else {
-            lassign $shape layer direction x0 y0 x1 y1
-            set box [odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction]
-        }
-        if {$box eq "NULL"} {
-            error "eco: a shape of net [$net getName] cannot be held: $shape"
-        }
-    }
-    $net setSpecial
-}
-
-proc release_wires {net} {
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-}
-
-proc reroute {net guides} {
-    release_wires $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    restore_guides $net $guides
-}
-
 # One decoder serves every net: a decoder deleted from Tcl can be freed again when a
 # new one takes its address.
 set decoder [odb::dbWireDecoder]
@@ -384,8 +299,8 @@ set decoder [odb::dbWireDecoder]
 # A wire on M1 or M2, or a via down to them, at a pin of a new or moved cell cannot
 # give way to the pin's access, so its net is routed again. Run p2's kit update
 # rerouted 16,584 such nets when the whole cell counted rather than its pins. Where
-# a held wire still blocks a pin, the router stops in pin access (DRT-1231) and the
-# net is released below.
+# a kept wire still blocks a pin, the router stops in pin access (DRT-1231) and the
+# net is routed again below.
 set crossing 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
@@ -402,30 +317,27 @@ foreach net [$block getNets] {
 }
 puts "eco: $crossing more nets at pins of new or moved cells routed again"
 
-# tiles of 5 um along the guides of the nets to be routed, and one tile around them
-set tiles {}
-dict for {name flag} $touched {
-    foreach guide [[$block findNet $name] getGuides] {
-        set box [$guide getBox]
-        mark_tiles tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+# routing of the touched nets
+# Every other net keeps its wires, its patches and its guides, and the router takes
+# them as they are. The router can stop in pin access (DRT-1231) on a pin of a net
+# that was not touched, next to a new or moved cell. That net then loses its wires
+# and is routed again on its guides as well.
+proc wire_data {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
     }
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $data
 }
-puts "eco: [dict size $tiles] tiles of 5 um hold the routing"
-
-set aside {}
+set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    dict set aside [$net getName] [set_aside_guides $net]
-    if {[$net getWire] ne "NULL"} {
-        hold_wires $net [wire_shapes [$net getWire] $decoder] $tiles
-    }
+    dict set kept [$net getName] [wire_data $net]
 }
-puts "eco: [dict size $aside] nets held"
-
-# routing of the touched nets
-# The router can stop in pin access (DRT-1231) on a pin of a net that was not
-# touched, next to a new or moved cell. That net then loses its wires, gets its
-# guides back and is routed as well.
 set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend droute_args -or_seed $::env(OR_SEED)
@@ -437,7 +349,7 @@ for {set attempt 1} {1} {incr attempt} {
         set iterm [$block findITerm $word]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set name [[$iterm getNet] getName]
-        if {[dict exists $aside $name]} {
+        if {![dict exists $touched $name]} {
             lappend neighbours $name
         }
     }
@@ -446,32 +358,30 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach name [lsort -unique $neighbours] {
         set net [$block findNet $name]
-        reroute $net [dict get $aside $name]
-        dict unset aside $name
-        dict set touched $name 1
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            mark_tiles tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
+        dict set touched $name 1
         puts "eco: net $name rerouted as well"
     }
-    dict for {name guides} $aside {
-        set net [$block findNet $name]
-        release_wires $net
-        if {[$net getWire] ne "NULL"} {
-            hold_wires $net [wire_shapes [$net getWire] $decoder] $tiles
-        }
-    }
-}
-dict for {name guides} $aside {
-    set net [$block findNet $name]
-    release_wires $net
-    restore_guides $net $guides
 }
 set stream [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
 close $stream
 puts "eco: [dict size $touched] nets routed"
+
+# nets that the router changed although they were not handed to it
+set changed {}
+dict for {name data} $kept {
+    if {[dict exists $touched $name]} continue
+    if {[wire_data [$block findNet $name]] ne $data} {
+        lappend changed $name
+    }
+}
+set stream [open $::env(REPORTS_DIR)/5_4_eco_changed_nets.txt w]
+puts $stream [join [lsort $changed] \n]
+close $stream
+puts "eco: [llength $changed] of [dict size $kept] other nets changed by the router"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
