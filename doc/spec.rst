@@ -482,10 +482,13 @@ so that its own net to the SE pins of about 8,700 flops and 17 clock gates is
 timed, with the capture paths from D, against the 10 ns cycle and the same 2.5
 ns input budget as the other scan ports. Its input delay is given on both
 clocks, and the paths into the other clock's registers are bounded to one shift
-cycle in place of the 1 ns crossing bound. Mode ``func`` holds it at 0, and the flow constraints
-cut it, since at 1 ns it is no path. On run p2's database the net from
+cycle in place of the 1 ns crossing bound. Mode ``func`` holds it at 0. The flow
+constraints cut its setup, since at 1 ns it is no path, and give it shift mode's
+minimum input delay (0 at the mean clock arrival of each clock), so that the
+flow's hold repair sees its paths. On run p2's database the net from
 ``scan_en`` took about 2.6 ns at SS and met setup with 4.8 ns to spare and hold with
-11 ps.
+11 ps. On run p9's, where the flow constraints still cut it for hold as well, one
+SE pin 25 um from the port's input buffer missed hold by 15.8 to 20.0 ps.
 
 
 Clock gating and idle
@@ -986,6 +989,45 @@ run p6, the tree with twice the spacing alone gave 369.7 ps at SS on global rout
 (run p6b), and moving each tree buffer to the centre of its sinks cut the clock pins
 over 50 ps from 185 to 135 but took that figure to 452.7 ps (run p7), so the flow
 leaves the buffers where the builder puts them.
+
+Routed repair
+=============
+
+The flow repairs slew, capacitance, setup and hold at the tree stage and at global
+routing on estimated wires, with margins (40 ps of setup, 10 ps of hold, 20% of slew
+and capacitance). On run p9 the routed and extracted database still missed in four
+places that the estimates cannot show: 8 long nets of the centre strip over the slew
+limit at SS, one of them over its capacitance limit; 9 clock pins over 60 ps of slew
+at TT, on leaf nets that the router took round the SRAM sets; setup at SS by 20.3 ps
+on paths whose launch clock arrives 42 ps after the capture clock; and the hold of
+one SE pin in shift, which the flow constraints then did not time (Modes and scan).
+
+``make route-repair`` repairs the routed database, and ``make signoff`` runs it
+between the route and final stages. It starts each time from the route stage's
+database, so it can be run again.
+
+1. Clock pins. The routed wires are extracted with the platform's rules and the via
+   resistances that sign-off sets, and timed at TT in mode ``func``. Each clock pin
+   of a register, clock gate or SRAM over 50 ps (the target, against the 60 ps
+   limit) is listed. Listed pins on one net within 12 um of each other share a new
+   SLVT leaf buffer at their centre (``BUFx4``, or ``BUFx8`` above six pins), fed from
+   the net that feeds their leaf buffer, so that they keep their tree level, or from a
+   clock gate's own output net, so that none leaves its gate.
+2. Repair. The flow's repair of slew, capacitance, setup and hold runs on the
+   extracted wires at SS and FF with 15 ps of setup margin and 8 ps of hold margin.
+   Cells that keep their master stay locked; only new and resized cells are
+   legalized.
+3. Routing. A net is touched when it gains, loses or moves a pin or when one of its
+   pin shapes changes; it loses its wires and gets new guides. So does a net whose
+   M1 or M2 wire lies on a pin of a new or moved cell. Every other net keeps its wires
+   and the router takes them as they are. The stage writes the nets that it routed
+   and, separately, any other net whose wires the router changed.
+
+Each extraction of the stage runs on a copy of the database in a session of its
+own, since ``extract_parasitics`` takes the router's patches off every wire that it
+reads: on the platform's ``gcd`` design, routed here, an extraction in the session
+left 0 of its 507 patches, while the stage's own extraction left all of them. The
+kit update's ECO (Kit update) is the same stage with the swaps as its first edit.
 
 Main sizes and margins
 ======================
