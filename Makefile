@@ -44,9 +44,10 @@ route:
 	$(ORFS) do-route
 
 # last repairs on the routed database, on extracted wires; only the nets that the
-# repair changed are routed again, and the final stage starts from the result
-# make kit-eco runs it for the kit update. On a copy of run p2 its detailed route
-# stalled at 58 markers and its later passes took 38 GB.
+# repair changed are routed again, and the final stage starts from the result.
+# make route-repair and make kit-eco run it. On a copy of run p2 its detailed route
+# stalled at 58 markers and its later passes took 38 GB, on a database whose patches
+# its own extraction had taken off (extraction now runs on a copy).
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 CUT_OHMS="$(KIT_CUT_OHMS)" $(ECO_ARGS)
