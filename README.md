@@ -148,8 +148,9 @@ flow through placement with the constraint and floorplan checks, and the early
 sign-off on the placed database.
 
 `make signoff` rebuilds the level from a clean checkout: `make signoff-frozen`
-builds the frozen database to GDS and runs the sign-off command, the own checks and
-the views, and `make signoff-eco` then runs the kit update's ECO on a copy (`make
+builds the frozen database to GDS (synthesis, floorplan, placement, clock tree,
+routing, the routed repair `make route-repair`, final) and runs the sign-off
+command, the own checks and the views, and `make signoff-eco` then runs the kit update's ECO on a copy (`make
 kit-eco`, into `build/flow/eco`), its own sign-off configuration
 (`signoff/kdtree_builder_eco.toml`), its own checks and views. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
@@ -157,8 +158,11 @@ records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `build/flow/`, or `build/flow/NAME` with `RUN=NAME`, and sign-off then takes
 `-D run=NAME`. `make feed-points` writes the sign-off power sources from the
 floorplan and fails if they differ from the committed file. `make vt-eco` is the
-threshold-swap repair of a routed database on its sign-off parasitics, and `make
-eco` the routed repair stage (not yet run to the end, see above). `make views` builds the
+threshold-swap repair of a routed database on its sign-off parasitics. `make eco` is
+the routed repair stage that `make route-repair` (with leaf buffers for the clock
+pins over 50 ps at TT) and `make kit-eco` (with the kit update's swaps) run: it
+repairs on extracted wires and routes again only the nets whose pins changed
+(specification, Routed repair). `make views` builds the
 hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and
 pin order) of a signed-off database into `build/views/`. `make kit` builds the
 kit update's technology into `build/kit/`, and `make kit-margin`, `kit-swap` and
