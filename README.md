@@ -8,20 +8,25 @@ out the sorted points and the node and leaf descriptors of the tree. The block
 is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
-![routed layout of run p9: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p9.png)
-
 The design is **not signed off**. Run p9, `make -k signoff NUM_CORES=12
 SIGNOFF_ARGS=--record` from a clean clone of commit 1fec118 with an empty `build/`,
-took the frozen RTL (commit 6852e11, `QUEUE_DEPTH` 5, die 191.16 x 127.44 um) to GDS
-and through the whole sign-off in both modes: **SIGNOFF FAIL**, 22 checks passing
-and crossings, electrical, slack, clocks and drc failing. The remaining misses are
-small and local (listed under Closed and open and in `signoff/pending`): setup at SS
--20.3 ps, one shift hold endpoint at -20.0 ps, slew on 8 long nets of the centre
-strip, one capacitance pin, and 9 clock pins over the 60 ps slew limit. Three of the
-five failing checks also fail on pending rows of run p2 that nothing fails under
-any more (port skew, FF hold, the M7 width rule), which are now removed. Its
-figures are in `runs/signoff.csv` (`--record`) and in the run record "Run p9: make
-signoff from a clean checkout".
+is the last clean run: it took the frozen RTL (commit 6852e11, `QUEUE_DEPTH` 5, die
+191.16 x 127.44 um) to GDS and through the whole sign-off in both modes, **SIGNOFF
+FAIL** with 22 checks passing. Its figures are in `runs/signoff.csv` (`--record`)
+and in the run record "Run p9: make signoff from a clean checkout".
+
+Run p10 rebuilt p9's database stage by stage on a new machine (same marker counts,
+2 h 17 min of detailed routing at 12 threads) and ran the new routed repair stage
+(`make route-repair`, commit 95c3a73) on it. Sign-off of the result, in the run's
+own clone (run record "Run p10: run p9's flow again with the routed repair"):
+**SIGNOFF FAIL**, 23 checks passing. The repair met setup at SS (+37.4 ps, from
+-20.3 ps), the clock-pin slew (worst 49.8 ps at TT, from 140.5 ps) and the
+capacitance limit; 21 slew pins (worst 408 ps, from 55 and 543 ps), the one shift
+hold endpoint from `scan_en` (-23.1 ps at FF) and, new on its netlist, gate-level
+simulation from one of four random starts stay open (`signoff/pending`). Run p10 is
+not a clean `make signoff`, so `runs/signoff.csv` keeps run p9's figures.
+
+![routed layout of run p10 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p10.png)
 
 ## Targets and results
 
@@ -78,38 +83,42 @@ SDC and pin order) and read the six Liberty models back. The clock
 tree's designed top (specification, Clocking) brought the clock pins over 60 ps from
 90 to 9, the insertion delay from 375 ps to 332 ps and the port skew under its
 limit; the 0.544 um M7 straps removed the M7 width markers; the flow constraints now
-time the scan ports, and the chain heads' hold misses of run p2 are gone. The
+time the scan ports, and the chain heads' hold misses of run p2 are gone. On run
+p10 the crossings check passes in both modes with the reset pins listed for each,
+and the routed repair met setup, clock-pin slew and capacitance. The
 surviving mutants 16, 23 and 106 are proved at module level, and the bound testbench
 asserts the proofs' environment and observes a hold in every reachable read phase.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with run p10's figures:
 
-- Setup at SS: -20.3 ps on 32 endpoints from `scatter.stage4` into the scatter
-  queues. The launch clock passes two delay buffers of the tree and arrives 42 ps
-  after the capture clock, and the data path drives fanouts of 11 and 13 from x1
-  cells.
+- Slew: after the routed repair of run p10, 21 pins at SS over 320 ps (worst 408
+  ps), on nets of the centre strip that the repair buffered or that its router
+  changed; the repair estimates the nets it creates from placement. A second round
+  of the stage has not been run. (Run p9: 55 pins, worst 543 ps.)
 - Shift hold: one endpoint, the SE pin of `scatter.set1.counts[9][30]`, 25 um from
-  the `scan_en` input buffer, -20.0 ps at FF.
-- Slew and capacitance: 8 long nets in the centre strip between the SRAM sets,
-  which global routing repaired on its own wire estimate; the routed wires are
-  longer.
-- Clock slew: 9 clock pins over 60 ps at TT, worst 140.5 ps, where a leaf buffer
-  sits 30 um from sinks of a wide cluster.
-- Each of these is a repair on the routed database. The routed repair stage
-  (`make eco`) routes only the nets it touches and judges a net by its pin shapes,
-  but it has not finished a detailed route on any database (run record "Routed
-  repair on run p2"), so none of them was repaired.
-- Crossings: run p9's configuration listed the reset pins for func only. Commit
-  d78bf2c lists them in both modes; the crossings check alone passes on run p9
-  with it, and the whole sign-off has not run with it.
-- Kit update (`make signoff-eco`): `make kit-eco` started on run p9's database
-  after its sign-off. It swapped 7,351 banned cells one for one (no split),
-  legalized 2,788 overlaps, inserted 177 slew buffers and 93 hold buffers at the
-  updated capacitance, and routes 21,374 nets again (6,534 touched, 14,763 at pins of
-  moved or new cells). Its detailed route was in its first pass (16,908 markers at
-  60%) when this README was written, and it stops with the work period, so
-  there is no ECO database, ECO sign-off, ECO own check or ECO view. Release 1.0 is
-  not declared.
+  the `scan_en` input buffer, -23.1 ps at FF on run p10 (-20.0 ps on p9). The flow
+  constraints now time that hold (commit 7d97b18), but run p10's stage SDCs carried
+  the placement stage's older cut of the whole port, since `read_sdc` adds
+  exceptions and never removes one; only a clean run reads the new constraints from
+  synthesis on, and none has been made.
+- Gate-level simulation of run p10's final netlist fails every test from the random
+  start of seed 3 (`hreadyout` held at 0); the other starts, the synthesized netlist
+  and equivalence pass, and run p9's netlist passed. The cause has not been found.
+- The routed repair routes the nets it touched (847 on p10), but its router also
+  changed the wires of 1,069 other nets to clear its markers; the stage lists them.
+  It took 1 h 51 min, of which detailed routing 1 h 40 min.
+- Setup at SS, clock-pin slew and capacitance, open on run p9, are met on run p10
+  after the repair; a clean `make signoff` with the repair has not been run.
+- Kit update (`make signoff-eco`): on run p9's database `make kit-eco` swapped
+  7,351 banned cells one for one and reached its detailed route, which that work
+  period's end stopped. Its extraction then took the router's patches off every
+  wire of the database, and its router would have crashed at the end (the same
+  scheme crashed on the platform's `gcd` design); both are mended (specification,
+  Routed repair), and the stage with the swaps routes `gcd` clean. On run p10's
+  repaired database `make kit-eco` stopped with signal 11 in the timer right after
+  the swaps, most likely at an input delay that counts from a swapped register's
+  clock pin; not yet mended. There is no ECO database, ECO sign-off, ECO own check
+  or ECO view, and release 1.0 is not declared.
 - The worst-emission tiles alone take 5,504 (the bench's own) and 5,537 (the
   model's case) cycles. The 5,500 target is on the sustained workload, which
   meets it, but a stream of such tiles would not.
