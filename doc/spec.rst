@@ -1029,6 +1029,15 @@ reads: on the platform's ``gcd`` design, routed here, an extraction in the sessi
 left 0 of its 507 patches, while the stage's own extraction left all of them. The
 kit update's ECO (Kit update) is the same stage with the swaps as its first edit.
 
+On run p10, which repeats run p9's database, the stage read the routed database as
+sign-off had read p9's (setup -20.27 ps, TNS -302.50 ps, 55 slew and 1 capacitance
+pins), gave 26 clock pins five leaf buffers, inserted 100 repair and 65 hold buffers,
+resized 26 cells and routed 847 nets again; its router also changed 1,069 other
+nets. Sign-off of the result met setup at SS (+37.4 ps), the clock-pin slew (worst
+49.8 ps at TT) and the capacitance limit, and left 21 slew pins over the limit
+(worst 408 ps at SS) on nets that the repair created or that the router changed
+(run record "Run p10: run p9's flow again with the routed repair").
+
 Main sizes and margins
 ======================
 
