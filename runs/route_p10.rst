@@ -128,6 +128,16 @@ Three items stay open:
   netlist and equivalence pass. Run p9's final netlist passed the same starts. The
   cause has not been found.
 
+Own checks
+----------
+
+``make own-checks NUM_CORES=6`` on the repaired database, after its sign-off: every
+check passes. The bound testbench passes its 12 runs with the proof assumptions
+asserted and the hold phases observed; the four-state check passes on the RTL and on
+the final netlist; the scan shift passes on 8 chains (8,667 flops); 5,519 of 55,845
+cells are SLVT (9.88%); the insertion delay at SS in func is 242.6 to 310.4 ps, mean
+268.0 ps; idle power is 1.519 of 15.363 mW (9.9%); port-register skew passes.
+
 The kit update's ECO (``make kit-eco NUM_CORES=8``) started on this database when
 its sign-off ended and stopped with signal 11 in its first timing update after the
 swaps, in ``sta::ArrivalVisitor::enqueueRefPinInputDelays``, the timer's seeding of
