@@ -85,7 +85,9 @@ tree's designed top (specification, Clocking) brought the clock pins over 60 ps 
 limit; the 0.544 um M7 straps removed the M7 width markers; the flow constraints now
 time the scan ports, and the chain heads' hold misses of run p2 are gone. On run
 p10 the crossings check passes in both modes with the reset pins listed for each,
-and the routed repair met setup, clock-pin slew and capacitance. The
+the routed repair met setup, clock-pin slew and capacitance, and every own check
+passes on the repaired database (insertion delay 242.6 to 310.4 ps at SS, SLVT
+9.88%, idle power 9.9%, scan shift on 8 chains). The
 surviving mutants 16, 23 and 106 are proved at module level, and the bound testbench
 asserts the proofs' environment and observes a hold in every reachable read phase.
 
