@@ -23,4 +23,4 @@ p7,"p6's placement, tree buffers moved to the centre of their sinks",global rout
 p6b,"p6's placement and tree, measured with the spacing rule",global route (measurement only),not repaired,not repaired,not repaired,0,not routed,not measured
 p8,"clean clone of ab722bd, make signoff NUM_CORES=12",detailed route stopped by the end of the work period (fifth pass at 197 markers at 30%),+9.4 (flow estimate at global route),0,not read,0,"34068, 7581, 6733, 313 markers after four passes",not measured
 p9,"clean clone of 1fec118, make -k signoff NUM_CORES=12 SIGNOFF_ARGS=--record","final and whole sign-off (SIGNOFF FAIL, 22 checks pass)",-20.3,-302.5,-20.0 (shift FF),0,"0 router markers, 0 judged DRC markers",7729
-p10,"stage by stage: synthesis to placement at bb29ffd, tree and routing at 7d6c1e8, make route-repair at 95c3a73, NUM_CORES=12","routed repair, final and whole sign-off in the run's clone (SIGNOFF FAIL, 23 checks pass)",+37.4,0,-23.1 (shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7744
+p10,"stage by stage: synthesis to placement at bb29ffd, tree and routing at 7d97b18 (7d6c1e8 from global routing on, same stage scripts), make route-repair at 95c3a73, NUM_CORES=12","routed repair, final and whole sign-off in the run's clone (SIGNOFF FAIL, 23 checks pass)",+37.4,0,-23.1 (shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7744

@@ -33,40 +33,44 @@ not a clean `make signoff`, so `runs/signoff.csv` keeps run p9's figures.
 Figures of run p9 come from the flow and configuration of commit 1fec118 and its
 sign-off `signoff run signoff/kdtree_builder.toml -j 12 --out
 build/signoff/kdtree_builder --record`, and from the own checks that `make
-own-checks` ran afterwards on its database. Figures of run p2 come from the flow of
-commit 5253cf0 and its sign-off with the pending list of commit c852cb3 (run record
-"Run p2: the frozen RTL routed to GDS").
+own-checks` ran afterwards on its database. Figures of run p10 come from its
+sign-off with the same command in the run's own clone (repaired by `make
+route-repair` at commit 95c3a73, after stages run at commits bb29ffd, 7d97b18 and
+7d6c1e8) and from `make own-checks` on the same database (run record "Run p10: run
+p9's flow again with the routed repair"). Run p2's figures are in its run record
+"Run p2: the frozen RTL routed to GDS".
 
-| target | limit | run p2 (sign-off) | run p9 (sign-off) | from |
+| target | limit | run p9 (sign-off, clean run) | run p10 after the routed repair (sign-off) | from |
 |---|---|---|---|---|
 | sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | 4,540 | sign-off bench |
-| placed standard cells | about 50,000 | 54,713 (50,897 synthesized) | 55,675 (50,897 synthesized); 2,301 hold buffers at the tree, 901 more and 748 repair buffers at global route | sign-off; flow logs |
-| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0% | the same; 56.9% final | floorplan; sign-off |
-| setup, func, SS / TT / FF, 5% OCV | 0 | -7.7 / +134.6 / +193.9 ps (fails) | -20.3 ps on 32 endpoints / +155.0 / +218.2 ps (fails) | sign-off |
-| hold, func, SS / TT / FF | 0 | +25.7 / +12.2 / -1.8 ps (fails at FF) | +22.5 / +13.9 / +5.3 ps | sign-off |
-| hold, shift, SS / TT / FF | 0 | -65.5 / -54.2 / -47.7 ps at the chain heads (fails) | -15.8 / -18.5 / -20.0 ps, one endpoint from `scan_en` (fails) | sign-off |
-| setup, shift, SS | 0 | +604 ps | +577.3 ps | sign-off |
-| slew | 320 ps | 48 pins over at SS (worst 465 ps) (fails) | 55 pins over at SS on 8 nets (worst 543 ps) (fails) | sign-off |
-| capacitance | Liberty limits | none over | 1 pin, 25.7 fF over 23.04 fF (fails) | sign-off |
-| clock slew at TT | 60 ps | 90 pins over, worst 237 ps (fails) | 9 pins over, worst 140.5 ps (fails) | sign-off |
-| port-register skew | 50 ps | 52.7 ps at `emitter.done` (fails) | passes at every corner | sign-off clocks |
-| core clock insertion delay at SS | at most 350 ps | 260 to 375 ps, mean 316 ps (fails) | 243.3 to 332.3 ps, mean 270.7 ps (passes) | `insertion_delay.tcl` |
-| global routing overflow | 0 | 0 | 0 (617,676 um) | flow |
-| detailed routing markers | 0 | 0 after 8 passes | 0 after 8 passes (3 h 52 min at 12 threads) | flow |
-| DRC | no class beyond a stock block's | 32 markers of M7.W.2 (fails) | none judged | sign-off |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | pass | sign-off |
-| crossings | every crossing listed | 216 in 6 entries, pass | the two reset pins unlisted in shift (fails); passes with the configuration of commit d78bf2c (`--only crossings` on run p9) | sign-off |
-| static IR drop, bump feed points | at most 2% per rail | 1.82% | 1.84% | sign-off |
-| power at TT on the workload | none | 60.0 mW | 60.3 mW | sign-off |
-| idle standard-cell power | at most 15% of full load | 9.5% | 9.9% (1.517 of 15.344 mW) | `idle_power.tcl` |
-| SLVT share of cells | at most 25% | 9.75% | 9.80% (5,458 of 55,675) | `slvt_share.tcl` |
+| placed standard cells | about 50,000 | 55,675 (50,897 synthesized); 2,301 hold buffers at the tree, 901 more and 748 repair buffers at global route | 55,845 (the same up to routing; the repair added 5 clock leaf, 100 repair and 65 hold buffers) | sign-off; flow logs |
+| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0%; 56.9% final | the same; 56.9% final | floorplan; sign-off |
+| setup, func, SS / TT / FF, 5% OCV | 0 | -20.3 ps on 32 endpoints / +155.0 / +218.2 ps (fails) | +37.4 / +152.8 / +217.1 ps | sign-off |
+| hold, func, SS / TT / FF | 0 | +22.5 / +13.9 / +5.3 ps | +22.5 / +13.2 / +0.5 ps | sign-off |
+| hold, shift, SS / TT / FF | 0 | -15.8 / -18.5 / -20.0 ps, one endpoint from `scan_en` (fails) | -19.9 / -22.5 / -23.1 ps, the same endpoint (fails) | sign-off |
+| setup, shift, SS | 0 | +577.3 ps | +577.3 ps | sign-off |
+| slew | 320 ps | 55 pins over at SS on 8 nets (worst 543 ps) (fails) | 21 pins over at SS (worst 408 ps) (fails) | sign-off |
+| capacitance | Liberty limits | 1 pin, 25.7 fF over 23.04 fF (fails) | none over | sign-off |
+| clock slew at TT | 60 ps | 9 pins over, worst 140.5 ps (fails) | none over, worst 49.8 ps | sign-off |
+| port-register skew | 50 ps | passes at every corner | 42.4 ps, passes | sign-off clocks |
+| core clock insertion delay at SS | at most 350 ps | 243.3 to 332.3 ps, mean 270.7 ps (passes) | 242.6 to 310.4 ps, mean 268.0 ps (passes) | `insertion_delay.tcl` |
+| global routing overflow | 0 | 0 (617,676 um) | 0 (617,676 um) | flow |
+| detailed routing markers | 0 | 0 after 8 passes (3 h 52 min at 12 threads) | 0 after 8 passes (2 h 17 min at 12 threads); the repair's route 0 after 24 passes (1 h 40 min) | flow |
+| DRC | no class beyond a stock block's | none judged | none judged | sign-off |
+| LVS, equivalence, RTL match | pass | pass | pass | sign-off |
+| gate-level bench on the final netlist | pass from every start | pass | fails every test from the random start of seed 3 | sign-off |
+| crossings | every crossing listed | the two reset pins unlisted in shift (fails); passes with the configuration of commit d78bf2c (`--only crossings` on run p9) | 216 crossings, passes in both modes | sign-off |
+| static IR drop, bump feed points | at most 2% per rail | 1.84% | 1.84% | sign-off |
+| power at TT on the workload | none | 60.3 mW | 60.4 mW | sign-off |
+| idle standard-cell power | at most 15% of full load | 9.9% (1.517 of 15.344 mW) | 9.9% (1.519 of 15.363 mW) | `idle_power.tcl` |
+| SLVT share of cells | at most 25% | 9.80% (5,458 of 55,675) | 9.88% (5,519 of 55,845) | `slvt_share.tcl` |
 | control outputs after reset | none unknown | none | none | `xcheck.sh` on the final netlist |
 | scan shift through every chain | every bit right | 0 wrong on 8 chains (8,667 flops) | 0 wrong on 8 chains (8,667 flops) | `scan_shift.sh` on the final netlist |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | 99.4% and 98.9% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| surviving mutants | proved or killed | 16, 23 and 106 proved at module level (commit f8ff07e) | the proofs' environment asserted in all 12 runs of the bound testbench | `make mutant-proofs`; `make own-bound` |
-| hold begun in every reachable read phase | all 10 | all 10 (commit f8ff07e) | `make own-bound` passes in run p9's own checks (12 runs) | `make own-bound` |
-| setup at SS after the kit update's capacitance | margin measured | -33.9 ps (-26.2 ps from the capacitance) | not run | `make kit-margin` |
+| surviving mutants | proved or killed | the proofs' environment asserted in all 12 runs of the bound testbench; 16, 23 and 106 proved at module level (commit f8ff07e) | the same, 12 runs | `make mutant-proofs`; `make own-bound` |
+| hold begun in every reachable read phase | all 10 | `make own-bound` passes in run p9's own checks (12 runs) | `make own-bound` passes in run p10's own checks (12 runs) | `make own-bound` |
+| setup at SS after the kit update's capacitance | margin measured | not run (run p2: -33.9 ps, -26.2 ps from the capacitance) | not run | `make kit-margin` |
 
 ## Closed and open
 
@@ -172,8 +176,10 @@ floorplan and fails if they differ from the committed file. `make vt-eco` is the
 threshold-swap repair of a routed database on its sign-off parasitics. `make eco` is
 the routed repair stage that `make route-repair` (with leaf buffers for the clock
 pins over 50 ps at TT) and `make kit-eco` (with the kit update's swaps) run: it
-repairs on extracted wires and routes again only the nets whose pins changed
-(specification, Routed repair). `make views` builds the
+repairs on extracted wires and routes again the nets whose pins changed and those
+whose M1 or M2 wires lie on pins of new or moved cells; its router can change other
+nets to clear its markers, and the stage lists those (specification, Routed
+repair). `make views` builds the
 hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and
 pin order) of a signed-off database into `build/views/`. `make kit` builds the
 kit update's technology into `build/kit/`, and `make kit-margin`, `kit-swap` and
