@@ -1298,6 +1298,20 @@ its own reference and the case files, and it has the runs below.
    * - ``random`` (two seeds)
      - random mixes of tiles, configurations, back-pressure and core resets
 
+The bench's AHB side models an interconnect with one other slave, whose wait states
+reach the block through ``ahb_hready``; while the block is addressed, ``ahb_hready``
+is the block's own ``ahb_hreadyout``. The interconnect's data-phase select is reset
+at power-up, so ``ahb_hready`` is 1 until ``fabric_rst_n`` is first released, as the
+integration notes (section Resets) require, since the flops that capture an address
+phase have no reset. Later fabric resets leave ``ahb_hready`` on the addressed
+slave, so a transfer taken in a reset is held as the interface specification says.
+Until this was modelled the bench fed ``ahb_hreadyout`` back from the first cycle,
+and on run p10's final netlist every run from the third random start of the
+gate-level check held ``ahb_hreadyout`` at 0 through the whole power-up reset: its
+random start had a captured transfer, and nothing reloaded the capture flops. The
+block still depends on that condition of the interconnect; one that feeds
+``ahb_hreadyout`` straight back as ``ahb_hready`` can see it happen.
+
 Hold phases
 -----------
 

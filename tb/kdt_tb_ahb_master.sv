@@ -50,7 +50,19 @@ module kdt_tb_ahb_master
   logic other_phase;
   logic other_ready;
 
-  assign hready = other_phase ? other_ready : hreadyout;
+  // The interconnect's data-phase select is reset at power-up, so its default slave
+  // drives hready high until the first release of fabric_rst_n. The integration
+  // notes (section Resets) require one cycle of hready at 1 while fabric_rst_n is low
+  // after power-up, since the block's address capture flops have no reset. Later
+  // fabric resets keep hready on the selected slave, so that a transfer taken in a
+  // reset is held as the interface specification says.
+  logic powered_up;
+
+  assign hready = !powered_up ? 1'b1 : other_phase ? other_ready : hreadyout;
+
+  always @(posedge clk)
+    if (rst_n)
+      powered_up <= 1'b1;
 
   initial begin
     hsel = 1'b0;
@@ -64,6 +76,7 @@ module kdt_tb_ahb_master
     other_waits = 0;
     other_phase = 1'b0;
     other_ready = 1'b1;
+    powered_up = 1'b0;
   end
 
   task automatic drive_address(transfer_t transfer);
