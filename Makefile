@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route route-repair eco vt-eco final ci-flow check-floorplan picture flow-clean feed-points
+.PHONY: synth floorplan place cts route route-repair route-repair-round eco vt-eco final ci-flow check-floorplan picture flow-clean feed-points
 
 # stages; each starts from the database that the one before saved
 synth:
@@ -55,19 +55,41 @@ eco:
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 # routed repair of the frozen run, from the route stage's database each time: clock pins
-# over the slew target at TT get leaf buffers of their own, then slew, capacitance, setup
-# and hold are repaired on extracted wires, and only the nets that changed are routed again
+# over the slew target at TT get leaf buffers of their own, data pins over SLEW_TARGET_PS
+# on extracted wires get buffers, then slew, capacitance, setup and hold are repaired on
+# extracted wires, and only the nets that changed are routed again. A round that leaves
+# a slack below 0 or a slew or capacitance miss (eco_state.py) is followed by another
+# from its own result, up to REPAIR_ROUNDS rounds in all.
 CLOCK_SLEW_TARGET_PS ?= 50
+SLEW_TARGET_PS ?= 300
+REPAIR_ROUNDS ?= 3
+ECO_LOG = $(WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log
+REPAIR_EDITS = $(CURDIR)/flow/scripts/clock_leaves_edit.tcl $(CURDIR)/flow/scripts/slew_leaves_edit.tcl
 
 route-repair:
 	test -s $(RESULTS)/5_3_fillcell.odb -a -s $(RESULTS)/5_1_grt.sdc
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory route-repair-round ROUND=1
+	for round in $$(seq 2 $(REPAIR_ROUNDS)); do \
+		status=0; python3 flow/scripts/eco_state.py $(ECO_LOG) || status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 1 ]; then exit 1; fi; \
+		$(MAKE) --no-print-directory route-repair-round ROUND=$$round; \
+	done
+	python3 flow/scripts/eco_state.py $(ECO_LOG) || true
+
+# one round of the routed repair from the current 5_route.odb; its log and reports are
+# kept under the round's number
+route-repair-round:
+	test -n "$(ROUND)" -a -s $(RESULTS)/5_route.odb -a -s $(RESULTS)/5_route.sdc
 	ODB=$(RESULTS)/5_route.odb OUT=$(WORK)/clock_leaves.txt LIMIT_PS=$(CLOCK_SLEW_TARGET_PS) CUT_OHMS="$(KIT_CUT_OHMS)" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_leaves.tcl 2>&1 | tee $(WORK)/clock_leaves.log
 	grep -q "^clock_leaves: " $(WORK)/clock_leaves.log
-	$(MAKE) --no-print-directory eco ECO_ARGS="ECO_INSERT=$(CURDIR)/flow/scripts/clock_leaves_edit.tcl \
-		CLOCK_LEAVES=$(CURDIR)/$(WORK)/clock_leaves.txt"
+	$(MAKE) --no-print-directory eco ECO_ARGS="ECO_INSERT='$(REPAIR_EDITS)' \
+		CLOCK_LEAVES=$(CURDIR)/$(WORK)/clock_leaves.txt SLEW_TARGET_PS=$(SLEW_TARGET_PS)"
+	mkdir -p $(WORK)/repair_round_$(ROUND)
+	cp $(WORK)/clock_leaves.log $(WORK)/clock_leaves.txt $(ECO_LOG) $(REPORTS)/5_4_eco_* $(WORK)/repair_round_$(ROUND)/
 
 # setup repair on the routed database by threshold swaps alone, which keep every
 # footprint and pin, so no wire is routed again and the sign-off parasitics of the

@@ -37,8 +37,13 @@ kit-swap: kit
 
 # the kit update's ECO: a copy of the frozen run's results, the swaps and the repair at
 # the updated capacitance by the routed repair stage, which routes only the nets it
-# touched, then fill and GDS as in the final stage
+# touched, then fill and GDS as in the final stage. Data pins over the slew target on
+# the extracted wires get buffers as in the frozen run's repair, and a round that leaves
+# a miss (eco_state.py) is followed by another from its own result, up to REPAIR_ROUNDS
+# rounds; a later round finds nothing left to swap, and each keeps its own swap log.
 ECO_WORK = build/flow/$(ECO_RUN)
+KIT_ECO_LOG = $(ECO_WORK)/logs/asap7/kdtree_builder/base/5_4_eco.log
+KIT_ECO_REPORTS = $(ECO_WORK)/reports/asap7/kdtree_builder/base
 
 kit-eco: kit
 	test -s $(FROZEN_RESULTS)/5_route.odb -a -s $(FROZEN_RESULTS)/5_route.sdc
@@ -46,10 +51,21 @@ kit-eco: kit
 	mkdir -p $(ECO_WORK)/results/asap7/kdtree_builder
 	cp -a $(FROZEN_RESULTS) $(ECO_WORK)/results/asap7/kdtree_builder/base
 	rm -f $(ECO_RESULTS)/6_*
-	$(MAKE) --no-print-directory eco RUN=$(ECO_RUN) \
-		ECO_ARGS="ECO_EDIT=$(CURDIR)/flow/scripts/kit_swap.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
-		SWAP_LOG=$(CURDIR)/$(ECO_WORK)/kit_swap.tsv ECO_SET_RC=$(CURDIR)/$(KIT_DIR)/setRC.tcl \
-		RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules"
+	for round in $$(seq 1 $(REPAIR_ROUNDS)); do \
+		if [ $$round -gt 1 ]; then \
+			status=0; python3 flow/scripts/eco_state.py $(KIT_ECO_LOG) || status=$$?; \
+			if [ $$status -eq 0 ]; then break; fi; \
+			if [ $$status -ne 1 ]; then exit 1; fi; \
+		fi; \
+		$(MAKE) --no-print-directory eco RUN=$(ECO_RUN) \
+			ECO_ARGS="ECO_EDIT=$(CURDIR)/flow/scripts/kit_swap.tcl KIT_DIR=$(CURDIR)/$(KIT_DIR) \
+			SWAP_LOG=$(CURDIR)/$(ECO_WORK)/kit_swap_round_$$round.tsv ECO_SET_RC=$(CURDIR)/$(KIT_DIR)/setRC.tcl \
+			RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules \
+			ECO_INSERT=$(CURDIR)/flow/scripts/slew_leaves_edit.tcl SLEW_TARGET_PS=$(SLEW_TARGET_PS)"; \
+		mkdir -p $(ECO_WORK)/repair_round_$$round; \
+		cp $(KIT_ECO_LOG) $(KIT_ECO_REPORTS)/5_4_eco_* $(ECO_WORK)/repair_round_$$round/; \
+	done
+	python3 flow/scripts/eco_state.py $(KIT_ECO_LOG) || true
 	$(MAKE) --no-print-directory final RUN=$(ECO_RUN)
 
 # own checks of the ECO database

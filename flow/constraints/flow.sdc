@@ -7,7 +7,11 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 # is that of shift mode: a minimum delay of 0 at the mean clock arrival of each
 # clock. With the whole port cut, run p9 missed hold in shift by 20 ps at FF at
 # one SE pin 25 um from the port's input buffer, which no repair had seen.
+# A stage's saved SDC can still carry an older cut of the whole port, which reading
+# this file on top of it would keep (read_sdc adds exceptions and removes none; run
+# p10's stage SDCs kept one), so every exception from the port is dropped first.
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -36,6 +36,15 @@ proc clock_leaves_location {iterms} {
     return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
+proc net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 set ::clock_leaves_index 0
 set ::clock_leaves_reach [expr {12 * [$::clock_leaves_block getDbUnitsPerMicron]}]
 dict for {net_name pin_names} $::clock_leaves_pins {
@@ -43,12 +52,7 @@ dict for {net_name pin_names} $::clock_leaves_pins {
     if {$net eq "NULL"} {
         error "clock_leaves_edit: no net $net_name"
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
+    set driver [net_driver_iterm $net]
     if {$driver eq ""} {
         error "clock_leaves_edit: net $net_name has no driver"
     }
@@ -84,22 +88,40 @@ dict for {net_name pin_names} $::clock_leaves_pins {
         set iterms $rest
         set size [expr {[llength $group] > 6 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
         set name "clock_leaf_buffer_$::clock_leaves_index"
-        set master [[ord::get_db] findMaster $size]
-        if {$master eq "NULL"} {
-            error "clock_leaves_edit: no master $size in the database"
+        if {[get_lib_cells -quiet */$size] eq ""} {
+            error "clock_leaves_edit: no cell $size in the libraries"
         }
-        set buffer [odb::dbInst_create $::clock_leaves_block $master $name]
-        lassign [clock_leaves_location $group] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $::clock_leaves_block "${name}_net"]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $leaf
+        # insert_buffer keeps the estimate of the parasitics in step with the change,
+        # which edits of the database alone do not (EST-0104 in the repair after them).
+        # It puts the buffer on the pins' own net; its input then moves to the feed.
+        # each pin is looked up by its own name, since a list of names would escape the
+        # backslashes of a name such as out\[3\] a second time
+        set pins {}
         foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $leaf
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} {
+                error "clock_leaves_edit: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            lappend pins $pin
         }
+        lassign [clock_leaves_location $group] x y
+        set micron [$::clock_leaves_block getDbUnitsPerMicron]
+        set ::clock_leaves_count [llength [$::clock_leaves_block getInsts]]
+        insert_buffer -buffer_cell $size -net [get_nets $net_name] -load_pins $pins \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name $name -net_name "${name}_net"
+        set driver [net_driver_iterm [[lindex $group 0] getNet]]
+        if {$driver eq "" || [llength [$::clock_leaves_block getInsts]] != $::clock_leaves_count + 1 ||
+            ![string match ${name}* [[$driver getInst] getName]]} {
+            error "clock_leaves_edit: no buffer $name inserted on $net_name"
+        }
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        if {$feed ne $net} {
+            $input disconnect
+            $input connect $feed
+        }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
         puts "clock_leaves_edit: $name ($size) drives [llength $group] pins of $net_name, fed from [$feed getName]"
         incr ::clock_leaves_index
     }

@@ -1,6 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# threads
+# The timer runs on one thread and only the detailed route on all of them: make kit-eco
+# on run p10 stopped once with signal 11 in the timer's threaded arrival search
+# (sta::ArrivalVisitor::enqueueRefPinInputDelays) at its first report, and the same
+# steps on the same database ran through twice after.
+set eco_threads [ord::thread_count]
+set_thread_count 1
+
 # constraints and parasitics
 # The flow's constraints are read again, since the routed stage's copy predates the
 # hold repair at the chain ends. Timing is read on wires extracted from the routed
@@ -92,37 +100,55 @@ proc net_shapes {} {
     return $shapes
 }
 
+# Nets that the repair creates or changes are estimated from placement with the layer
+# RC (ECO_SET_RC, else the platform's); every other net keeps the parasitics extracted
+# from its routed wires, which each extraction reads back over the estimate. With no
+# estimate the repair took a new net at its pin loads alone (EST-0027): on run p10 it
+# left BUFx2 buffers driving 100 um, 5 of the 21 slew misses after the repair.
+estimate_parasitics -placement
 extract
 report_state "routed"
 
 # repair
 remove_fillers
 set block [ord::get_db_block]
-set masters {}
-set places {}
+set eco_masters {}
+set eco_places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [cell_place $inst]
+    dict set eco_places [$inst getName] [cell_place $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
     }
 }
 
-set before [net_shapes]
+set eco_before [net_shapes]
+
+# Edits are sourced at the top level of this script, so they keep their own state in
+# names of their own (::clock_leaves_*, ::slew_leaves_*); the state of the stage is in
+# eco_* names. A clock leaf edit that set 'before' once made every net of gcd look
+# touched.
 
 # edits ahead of the repair (the kit update's swaps), sourced from ECO_EDIT
 # A cell whose master an edit changes is released for legalization below. Where it
 # stays in place with the same pin shapes, its nets keep their wires.
 if {[env_var_exists_and_non_empty ECO_EDIT]} {
     source $::env(ECO_EDIT)
+    # The swaps edit the database directly, which the estimate does not follow
+    # (EST-0104 at the next buffer insertion on gcd), so it is made again before the
+    # extraction is read over it.
+    estimate_parasitics -placement
     extract
     report_state "edited"
 }
 global_route -start_incremental
-# edits that add cells and nets (the frozen run's clock leaf buffers), sourced from
-# ECO_INSERT once the incremental global route has started, so that it routes their nets
+# edits that add cells and nets (the frozen run's clock and slew leaf buffers), sourced
+# in order from the files listed in ECO_INSERT once the incremental global route has
+# started, so that it routes their nets
 if {[env_var_exists_and_non_empty ECO_INSERT]} {
-    source $::env(ECO_INSERT)
+    foreach edit $::env(ECO_INSERT) {
+        source $edit
+    }
 }
 repair_design_helper
 repair_timing_helper -setup
@@ -130,14 +156,14 @@ repair_timing_helper -hold
 
 # legalization
 # Cells that kept their master stay locked, so that only new and resized cells move.
-dict for {name master} $masters {
+dict for {name master} $eco_masters {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
         $inst setPlacementStatus PLACED
     }
 }
 detailed_placement
-dict for {name master} $masters {
+dict for {name master} $eco_masters {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
@@ -151,7 +177,7 @@ check_placement -verbose
 set bins {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
+    if {[dict exists $eco_places $name] && [dict get $eco_places $name] eq [cell_place $inst]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
         set box [$iterm getBBox]
@@ -170,7 +196,7 @@ foreach inst [$block getInsts] {
 # wires and gets new guides from the incremental global route.
 set touched {}
 dict for {name pins} [net_shapes] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq $pins} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -343,7 +369,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend droute_args -or_seed $::env(OR_SEED)
 }
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$droute_args} message]} break
+    set_thread_count $eco_threads
+    set failed [catch {detailed_route {*}$droute_args} message]
+    set_thread_count 1
+    if {!$failed} break
     set neighbours {}
     foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
         set iterm [$block findITerm $word]
