@@ -93,9 +93,31 @@ dict for {net_name pin_names} $::clock_leaves_pins {
         }
         # insert_buffer keeps the estimate of the parasitics in step with the change,
         # which edits of the database alone do not (EST-0104 in the repair after them).
-        # It puts the buffer on the pins' own net; its input then moves to the feed.
-        # each pin is looked up by its own name, since a list of names would escape the
-        # backslashes of a name such as out\[3\] a second time
+        # With the loads on the leaf net and the feed another net, it takes them as
+        # loads on a different net (-load_pins_on_diff_nets), which needs two of them: a
+        # pin alone takes the nearest other load of its net along. A net of one load
+        # gets its buffer on the net itself, one level deeper in the tree.
+        set group_feed $feed
+        if {[llength $group] == 1 && $group_feed ne $net} {
+            lassign [[lindex $group 0] getAvgXY] found gx gy
+            set partner ""
+            set best ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || $iterm eq [lindex $group 0]} continue
+                lassign [$iterm getAvgXY] found x y
+                set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set partner $iterm
+                }
+            }
+            if {$partner ne ""} {
+                lappend group $partner
+            } else {
+                puts "clock_leaves_edit: [$net getName] has one load; its buffer hangs on the net itself"
+                set group_feed $net
+            }
+        }
         set pins {}
         foreach iterm $group {
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -107,22 +129,23 @@ dict for {net_name pin_names} $::clock_leaves_pins {
         lassign [clock_leaves_location $group] x y
         set micron [$::clock_leaves_block getDbUnitsPerMicron]
         set ::clock_leaves_count [llength [$::clock_leaves_block getInsts]]
-        insert_buffer -buffer_cell $size -net [get_nets $net_name] -load_pins $pins \
-            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-            -buffer_name $name -net_name "${name}_net"
+        set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+        if {$group_feed eq $net} {
+            insert_buffer -buffer_cell $size -net [get_nets [$net getName]] -load_pins $pins \
+                -location $location -buffer_name $name -net_name "${name}_net"
+        } else {
+            insert_buffer -buffer_cell $size -net [get_nets [$group_feed getName]] -load_pins $pins \
+                -load_pins_on_diff_nets -location $location -buffer_name $name -net_name "${name}_net"
+        }
         set driver [net_driver_iterm [[lindex $group 0] getNet]]
         if {$driver eq "" || [llength [$::clock_leaves_block getInsts]] != $::clock_leaves_count + 1 ||
-            ![string match ${name}* [[$driver getInst] getName]]} {
-            error "clock_leaves_edit: no buffer $name inserted on $net_name"
+            ![string match ${name}* [[$driver getInst] getName]] ||
+            [[[$driver getInst] findITerm A] getNet] ne $group_feed} {
+            error "clock_leaves_edit: no buffer $name from [$group_feed getName] to the pins of $net_name"
         }
         set buffer [$driver getInst]
-        set input [$buffer findITerm A]
-        if {$feed ne $net} {
-            $input disconnect
-            $input connect $feed
-        }
         [[$buffer findITerm Y] getNet] setSigType CLOCK
-        puts "clock_leaves_edit: $name ($size) drives [llength $group] pins of $net_name, fed from [$feed getName]"
+        puts "clock_leaves_edit: $name ($size) drives [llength $group] pins of $net_name, fed from [$group_feed getName]"
         incr ::clock_leaves_index
     }
 }

@@ -105,12 +105,15 @@ proc net_shapes {} {
 # from its routed wires, which each extraction reads back over the estimate. With no
 # estimate the repair took a new net at its pin loads alone (EST-0027): on run p10 it
 # left BUFx2 buffers driving 100 um, 5 of the 21 slew misses after the repair.
+# The fillers go first: each edit of the database after the estimate marks the nets
+# it touches for a new estimate, and the repair refuses to start with such marks left
+# (EST-0104), which the fillers' supply pins would leave.
+remove_fillers
 estimate_parasitics -placement
 extract
 report_state "routed"
 
 # repair
-remove_fillers
 set block [ord::get_db_block]
 set eco_masters {}
 set eco_places {}
