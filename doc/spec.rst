@@ -488,7 +488,11 @@ minimum input delay (0 at the mean clock arrival of each clock), so that the
 flow's hold repair sees its paths. On run p2's database the net from
 ``scan_en`` took about 2.6 ns at SS and met setup with 4.8 ns to spare and hold with
 11 ps. On run p9's, where the flow constraints still cut it for hold as well, one
-SE pin 25 um from the port's input buffer missed hold by 15.8 to 20.0 ps.
+SE pin 25 um from the port's input buffer missed hold by 15.8 to 20.0 ps. The flow
+constraints first drop every exception from ``scan_en``, since a stage reads them
+on top of the SDC that the stage before saved and ``read_sdc`` removes no
+exception: run p10's stages had kept the older cut of the whole port until its
+second repair round.
 
 
 Clock gating and idle
@@ -1003,8 +1007,12 @@ on paths whose launch clock arrives 42 ps after the capture clock; and the hold 
 one SE pin in shift, which the flow constraints then did not time (Modes and scan).
 
 ``make route-repair`` repairs the routed database, and ``make signoff`` runs it
-between the route and final stages. It starts each time from the route stage's
-database, so it can be run again.
+between the route and final stages. Its first round starts from the route stage's
+database, so it can be run again. A round that leaves a slack below 0 or a slew or
+capacitance miss on its own last reading (``flow/scripts/eco_state.py``) is
+followed by another round from that round's result, up to three rounds in all;
+``make route-repair-round ROUND=N`` runs one round from the current database. Each
+round keeps its log and reports under ``repair_round_N`` in the run's folder.
 
 1. Clock pins. The routed wires are extracted with the platform's rules and the via
    resistances that sign-off sets, and timed at TT in mode ``func``. Each clock pin
@@ -1012,12 +1020,21 @@ database, so it can be run again.
    limit) is listed. Listed pins on one net within 12 um of each other share a new
    SLVT leaf buffer at their centre (``BUFx4``, or ``BUFx8`` above six pins), fed from
    the net that feeds their leaf buffer, so that they keep their tree level, or from a
-   clock gate's own output net, so that none leaves its gate.
-2. Repair. The flow's repair of slew, capacitance, setup and hold runs on the
+   clock gate's own output net, so that none leaves its gate. A pin alone in its
+   group takes the nearest other load of its net along.
+2. Data pins. Every data input over 300 ps (the target, against the 320 ps limit)
+   on the extracted wires, at the worse of SS and FF, is listed. Listed pins on one
+   net within 12 um of each other get an LVT buffer at their centre (``BUFx4f``, or
+   ``BUFx8`` above six pins), fed from the net itself. The repair sizes a net on its
+   estimate, so without this it leaves alone a net whose routed wire is much worse
+   than the estimate (on run p10, a ``BUFx16f`` net of 15 loads and 60 um between
+   its pins was routed over 194 um with 164 vias, two thirds of it on M2 and M3).
+3. Repair. The flow's repair of slew, capacitance, setup and hold runs on the
    extracted wires at SS and FF with 15 ps of setup margin and 8 ps of hold margin.
-   Cells that keep their master stay locked; only new and resized cells are
-   legalized.
-3. Routing. A net is touched when it gains, loses or moves a pin or when one of its
+   Nets that an edit or the repair creates or changes are estimated from placement
+   with the layer RC; every other net keeps its extracted parasitics. Cells that
+   keep their master stay locked; only new and resized cells are legalized.
+4. Routing. A net is touched when it gains, loses or moves a pin or when one of its
    pin shapes changes; it loses its wires and gets new guides. So does a net whose
    M1 or M2 wire lies on a pin of a new or moved cell. Every other net keeps its wires
    and the router takes them as they are. The stage writes the nets that it routed
@@ -1027,16 +1044,30 @@ Each extraction of the stage runs on a copy of the database in a session of its
 own, since ``extract_parasitics`` takes the router's patches off every wire that it
 reads: on the platform's ``gcd`` design, routed here, an extraction in the session
 left 0 of its 507 patches, while the stage's own extraction left all of them. The
-kit update's ECO (Kit update) is the same stage with the swaps as its first edit.
+fillers are taken out before the first estimate, and both leaf edits insert their
+buffers with ``insert_buffer``: once the estimate exists, an edit of the database
+alone marks nets for a new estimate, and the repair then refuses to start
+(EST-0104). The timer runs on one thread and only the detailed route on all of
+them, since the kit update's ECO stopped once with signal 11 in the timer's
+threaded arrival search. The kit update's ECO (Kit update) is the same stage with
+the swaps as its first edit.
 
-On run p10, which repeats run p9's database, the stage read the routed database as
-sign-off had read p9's (setup -20.27 ps, TNS -302.50 ps, 55 slew and 1 capacitance
-pins), gave 26 clock pins five leaf buffers, inserted 100 repair and 65 hold buffers,
-resized 26 cells and routed 847 nets again; its router also changed 1,069 other
-nets. Sign-off of the result met setup at SS (+37.4 ps), the clock-pin slew (worst
-49.8 ps at TT) and the capacitance limit, and left 21 slew pins over the limit
-(worst 408 ps at SS) on nets that the repair created or that the router changed
-(run record "Run p10: run p9's flow again with the routed repair").
+On run p10, which repeats run p9's database, the first round (before the data pin
+edit and the estimate existed) read the routed database as sign-off had read p9's
+(setup -20.27 ps, TNS -302.50 ps, 55 slew and 1 capacitance pins), gave 26 clock
+pins five leaf buffers, inserted 100 repair and 65 hold buffers, resized 26 cells
+and routed 847 nets again; its router also changed 1,069 other nets. Sign-off of
+that result met setup at SS (+37.4 ps), the clock-pin slew (worst 49.8 ps at TT)
+and the capacitance limit, and left 21 slew pins over the limit (worst 408 ps at SS)
+on nets that the repair had created with no estimate of their wires (EST-0027:
+``BUFx2`` buffers driving 100 um) or that the router had changed, and on one net
+that no estimate could show (the ``BUFx16f`` net above). The second round found no
+clock pin over 50 ps and 9 nets with data pins over 300 ps, which got 13 buffers;
+the repair then inserted 6 buffers in 45 nets, 1 setup buffer and 13 hold buffers,
+and 184 nets were routed again in six passes (1 h 10 min for the round), with 76
+other nets changed by the router. It read setup +33.2 ps, hold +6.5 ps and no
+slew or capacitance miss after routing (run record "Run p10: the second round of
+the routed repair and the kit update's ECO").
 
 Main sizes and margins
 ======================

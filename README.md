@@ -8,25 +8,24 @@ out the sorted points and the node and leaf descriptors of the tree. The block
 is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
-The design is **not signed off**. Run p9, `make -k signoff NUM_CORES=12
+The design is **not signed off** by a clean run. Run p9, `make -k signoff NUM_CORES=12
 SIGNOFF_ARGS=--record` from a clean clone of commit 1fec118 with an empty `build/`,
 is the last clean run: it took the frozen RTL (commit 6852e11, `QUEUE_DEPTH` 5, die
 191.16 x 127.44 um) to GDS and through the whole sign-off in both modes, **SIGNOFF
 FAIL** with 22 checks passing. Its figures are in `runs/signoff.csv` (`--record`)
 and in the run record "Run p9: make signoff from a clean checkout".
 
-Run p10 rebuilt p9's database stage by stage on a new machine (same marker counts,
-2 h 17 min of detailed routing at 12 threads) and ran the new routed repair stage
-(`make route-repair`, commit 95c3a73) on it. Sign-off of the result, in the run's
-own clone (run record "Run p10: run p9's flow again with the routed repair"):
-**SIGNOFF FAIL**, 23 checks passing. The repair met setup at SS (+37.4 ps, from
--20.3 ps), the clock-pin slew (worst 49.8 ps at TT, from 140.5 ps) and the
-capacitance limit; 21 slew pins (worst 408 ps, from 55 and 543 ps), the one shift
-hold endpoint from `scan_en` (-23.1 ps at FF) and, new on its netlist, gate-level
-simulation from one of four random starts stay open (`signoff/pending`). Run p10 is
-not a clean `make signoff`, so `runs/signoff.csv` keeps run p9's figures.
+Run p10 rebuilt p9's database stage by stage on a new machine and ran the routed
+repair on it (`make route-repair`, run record "Run p10: run p9's flow again with the
+routed repair"); a second round of the repair at commit ba13efb then cleared what
+the first left (run record "Run p10: the second round of the routed repair and the
+kit update's ECO"). Sign-off of that database in the run's own clone, with the
+testbench of commit 2ca7f28: **SIGNOFF PASS**, 27 checks passing, in both modes at
+every corner. Run p10 is not a clean `make signoff` (its stages ran at four
+commits), so it does not sign the design off, and `runs/signoff.csv` keeps run p9's
+figures. `signoff/pending` is empty.
 
-![routed layout of run p10 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p10.png)
+![layout of run p10 after the second round of the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p10_r2.png)
 
 ## Targets and results
 
@@ -34,36 +33,37 @@ Figures of run p9 come from the flow and configuration of commit 1fec118 and its
 sign-off `signoff run signoff/kdtree_builder.toml -j 12 --out
 build/signoff/kdtree_builder --record`, and from the own checks that `make
 own-checks` ran afterwards on its database. Figures of run p10 come from its
-sign-off with the same command in the run's own clone (repaired by `make
-route-repair` at commit 95c3a73, after stages run at commits bb29ffd, 7d97b18 and
-7d6c1e8) and from `make own-checks` on the same database (run record "Run p10: run
-p9's flow again with the routed repair"). Run p2's figures are in its run record
-"Run p2: the frozen RTL routed to GDS".
+sign-off with the same command in the run's own clone after the second round of the
+routed repair (commit ba13efb, testbench of commit 2ca7f28; earlier stages at
+commits bb29ffd, 7d97b18, 7d6c1e8 and 95c3a73) and from `make own-checks` on the
+same database (run records "Run p10: run p9's flow again with the routed repair"
+and "Run p10: the second round of the routed repair and the kit update's ECO").
+Run p2's figures are in its run record "Run p2: the frozen RTL routed to GDS".
 
-| target | limit | run p9 (sign-off, clean run) | run p10 after the routed repair (sign-off) | from |
+| target | limit | run p9 (sign-off, clean run) | run p10 after the second repair round (sign-off) | from |
 |---|---|---|---|---|
 | sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | 4,540 | sign-off bench |
-| placed standard cells | about 50,000 | 55,675 (50,897 synthesized); 2,301 hold buffers at the tree, 901 more and 748 repair buffers at global route | 55,845 (the same up to routing; the repair added 5 clock leaf, 100 repair and 65 hold buffers) | sign-off; flow logs |
-| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0%; 56.9% final | the same; 56.9% final | floorplan; sign-off |
-| setup, func, SS / TT / FF, 5% OCV | 0 | -20.3 ps on 32 endpoints / +155.0 / +218.2 ps (fails) | +37.4 / +152.8 / +217.1 ps | sign-off |
-| hold, func, SS / TT / FF | 0 | +22.5 / +13.9 / +5.3 ps | +22.5 / +13.2 / +0.5 ps | sign-off |
-| hold, shift, SS / TT / FF | 0 | -15.8 / -18.5 / -20.0 ps, one endpoint from `scan_en` (fails) | -19.9 / -22.5 / -23.1 ps, the same endpoint (fails) | sign-off |
+| placed standard cells | about 50,000 | 55,675 (50,897 synthesized); 2,301 hold buffers at the tree, 901 more and 748 repair buffers at global route | 55,878 (the same up to routing; the two repair rounds added 5 clock leaf, 13 data leaf, 106 repair, 1 setup and 78 hold buffers) | sign-off; flow logs |
+| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0%; 56.9% final | the same; 57.0% final | floorplan; sign-off |
+| setup, func, SS / TT / FF, 5% OCV | 0 | -20.3 ps on 32 endpoints / +155.0 / +218.2 ps (fails) | +47.2 / +170.5 / +230.7 ps | sign-off |
+| hold, func, SS / TT / FF | 0 | +22.5 / +13.9 / +5.3 ps | +22.5 / +13.9 / +6.5 ps | sign-off |
+| hold, shift, SS / TT / FF | 0 | -15.8 / -18.5 / -20.0 ps, one endpoint from `scan_en` (fails) | +22.5 / +13.9 / +5.5 ps | sign-off |
 | setup, shift, SS | 0 | +577.3 ps | +577.3 ps | sign-off |
-| slew | 320 ps | 55 pins over at SS on 8 nets (worst 543 ps) (fails) | 21 pins over at SS (worst 408 ps) (fails) | sign-off |
+| slew | 320 ps | 55 pins over at SS on 8 nets (worst 543 ps) (fails) | none over (worst 297.2 ps at SS) | sign-off |
 | capacitance | Liberty limits | 1 pin, 25.7 fF over 23.04 fF (fails) | none over | sign-off |
 | clock slew at TT | 60 ps | 9 pins over, worst 140.5 ps (fails) | none over, worst 49.8 ps | sign-off |
-| port-register skew | 50 ps | passes at every corner | 42.4 ps, passes | sign-off clocks |
-| core clock insertion delay at SS | at most 350 ps | 243.3 to 332.3 ps, mean 270.7 ps (passes) | 242.6 to 310.4 ps, mean 268.0 ps (passes) | `insertion_delay.tcl` |
+| port-register skew | 50 ps | passes at every corner | 42.1 ps, passes | sign-off clocks |
+| core clock insertion delay at SS | at most 350 ps | 243.3 to 332.3 ps, mean 270.7 ps (passes) | 242.7 to 310.2 ps, mean 268.1 ps (passes) | `insertion_delay.tcl` |
 | global routing overflow | 0 | 0 (617,676 um) | 0 (617,676 um) | flow |
-| detailed routing markers | 0 | 0 after 8 passes (3 h 52 min at 12 threads) | 0 after 8 passes (2 h 17 min at 12 threads); the repair's route 0 after 24 passes (1 h 40 min) | flow |
+| detailed routing markers | 0 | 0 after 8 passes (3 h 52 min at 12 threads) | 0 after 8 passes (2 h 17 min at 12 threads); the repair rounds' routes 0 after 24 and after 6 passes (1 h 40 min and 1 h 0 min) | flow |
 | DRC | no class beyond a stock block's | none judged | none judged | sign-off |
 | LVS, equivalence, RTL match | pass | pass | pass | sign-off |
-| gate-level bench on the final netlist | pass from every start | pass | fails every test from the random start of seed 3 | sign-off |
+| gate-level bench on the final netlist | pass from every start | pass | pass from every start | sign-off |
 | crossings | every crossing listed | the two reset pins unlisted in shift (fails); passes with the configuration of commit d78bf2c (`--only crossings` on run p9) | 216 crossings, passes in both modes | sign-off |
 | static IR drop, bump feed points | at most 2% per rail | 1.84% | 1.84% | sign-off |
 | power at TT on the workload | none | 60.3 mW | 60.4 mW | sign-off |
-| idle standard-cell power | at most 15% of full load | 9.9% (1.517 of 15.344 mW) | 9.9% (1.519 of 15.363 mW) | `idle_power.tcl` |
-| SLVT share of cells | at most 25% | 9.80% (5,458 of 55,675) | 9.88% (5,519 of 55,845) | `slvt_share.tcl` |
+| idle standard-cell power | at most 15% of full load | 9.9% (1.517 of 15.344 mW) | 9.9% (1.519 of 15.364 mW) | `idle_power.tcl` |
+| SLVT share of cells | at most 25% | 9.80% (5,458 of 55,675) | 9.88% (5,519 of 55,878) | `slvt_share.tcl` |
 | control outputs after reset | none unknown | none | none | `xcheck.sh` on the final netlist |
 | scan shift through every chain | every bit right | 0 wrong on 8 chains (8,667 flops) | 0 wrong on 8 chains (8,667 flops) | `scan_shift.sh` on the final netlist |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | 99.4% and 98.9% | sign-off |
@@ -76,55 +76,42 @@ p9's flow again with the routed repair"). Run p2's figures are in its run record
 
 Closed: the specification and interface, the reference model, the RTL (frozen),
 the testbench with coverage and mutants, constraints in both modes, scan with
-eight chains, routing to GDS, and the whole sign-off in both modes on a database
-that `make signoff` built from a clean checkout (run p9). On run p9 LVS,
-equivalence, the RTL match, the gate-level bench, DRC, structure, power, IR drop,
-port skew and hold in func at every corner pass, and every own check of `make
-own-checks` passes on its database (the bound testbench, four-state reset check,
-scan shift, SLVT share, insertion delay, idle power and port-register skew). `make views-frozen`
-built its hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF,
-SDC and pin order) and read the six Liberty models back. The clock
-tree's designed top (specification, Clocking) brought the clock pins over 60 ps from
-90 to 9, the insertion delay from 375 ps to 332 ps and the port skew under its
-limit; the 0.544 um M7 straps removed the M7 width markers; the flow constraints now
-time the scan ports, and the chain heads' hold misses of run p2 are gone. On run
-p10 the crossings check passes in both modes with the reset pins listed for each,
-the routed repair met setup, clock-pin slew and capacitance, and every own check
-passes on the repaired database (insertion delay 242.6 to 310.4 ps at SS, SLVT
-9.88%, idle power 9.9%, scan shift on 8 chains). The
-surviving mutants 16, 23 and 106 are proved at module level, and the bound testbench
-asserts the proofs' environment and observes a hold in every reachable read phase.
+eight chains, routing to GDS, the routed repair, and the whole sign-off in both
+modes on run p10's database after the second repair round (SIGNOFF PASS, not a
+clean run). On that database every own check of `make own-checks` passes (the
+bound testbench, four-state reset check, scan shift on 8 chains, SLVT share 9.88%,
+insertion delay 242.7 to 310.2 ps at SS, idle power 9.9% and port-register skew).
+The clock tree's designed top (specification, Clocking) brought the clock pins over
+60 ps from 90 to 9, the insertion delay from 375 ps to 332 ps and the port skew
+under its limit; the routed repair's leaf buffers took the last 9 clock pins under
+it. The repair's placement estimate for the nets it creates and its data leaf
+buffers cleared the slew misses; the flow constraints now drop any stale cut of
+`scan_en`, and the shift hold from it passes; the testbench's interconnect now
+keeps to the integration notes at power-up, and the gate-level bench passes from
+every start. The surviving mutants 16, 23 and 106 are proved at module level, and
+the bound testbench asserts the proofs' environment and observes a hold in every
+reachable read phase.
 
-Open, each listed in `signoff/pending` with run p10's figures:
+Open:
 
-- Slew: after the routed repair of run p10, 21 pins at SS over 320 ps (worst 408
-  ps), on nets of the centre strip that the repair buffered or that its router
-  changed; the repair estimates the nets it creates from placement. A second round
-  of the stage has not been run. (Run p9: 55 pins, worst 543 ps.)
-- Shift hold: one endpoint, the SE pin of `scatter.set1.counts[9][30]`, 25 um from
-  the `scan_en` input buffer, -23.1 ps at FF on run p10 (-20.0 ps on p9). The flow
-  constraints now time that hold (commit 7d97b18), but run p10's stage SDCs carried
-  the placement stage's older cut of the whole port, since `read_sdc` adds
-  exceptions and never removes one; only a clean run reads the new constraints from
-  synthesis on, and none has been made.
-- Gate-level simulation of run p10's final netlist fails every test from the random
-  start of seed 3 (`hreadyout` held at 0); the other starts, the synthesized netlist
-  and equivalence pass, and run p9's netlist passed. The cause has not been found.
-- The routed repair routes the nets it touched (847 on p10), but its router also
-  changed the wires of 1,069 other nets to clear its markers; the stage lists them.
-  It took 1 h 51 min, of which detailed routing 1 h 40 min.
-- Setup at SS, clock-pin slew and capacitance, open on run p9, are met on run p10
-  after the repair; a clean `make signoff` with the repair has not been run.
-- Kit update (`make signoff-eco`): on run p9's database `make kit-eco` swapped
-  7,351 banned cells one for one and reached its detailed route, which that work
-  period's end stopped. Its extraction then took the router's patches off every
-  wire of the database, and its router would have crashed at the end (the same
-  scheme crashed on the platform's `gcd` design); both are mended (specification,
-  Routed repair), and the stage with the swaps routes `gcd` clean. On run p10's
-  repaired database `make kit-eco` stopped with signal 11 in the timer right after
-  the swaps, most likely at an input delay that counts from a swapped register's
-  clock pin; not yet mended. There is no ECO database, ECO sign-off, ECO own check
-  or ECO view, and release 1.0 is not declared.
+- No clean `make signoff` has been made with the flow of commit ba13efb. Run p10's
+  stages ran at several commits (run records "Run p10: ..."), so its SIGNOFF PASS
+  does not sign the design off, and `runs/signoff.csv` holds run p9's FAIL. A clean
+  run takes about 45 min to global route, 2 h 17 min of detailed routing, one to
+  three repair rounds of 1 h to 1 h 50 min each, then final, sign-off (15 to 30
+  min), own checks and views, before the kit update's ECO (below), so the whole of
+  `make signoff` is longer than one work period at 12 threads.
+- The routed repair's router changes wires of nets it was not handed to clear its
+  markers (1,069 in the first round on run p10, 76 in the second); the stage lists
+  them.
+- Kit update (`make signoff-eco`): `make kit-eco` on run p10's database after the
+  second round is running (7,349 banned cells swapped one for one, 6,278 touched
+  nets and 14,798 more at pins of moved cells); there is no ECO sign-off, ECO own
+  check or ECO view yet, and release 1.0 is not declared.
+- The block depends on the chip's interconnect driving `ahb_hready` high for a
+  cycle during the power-up fabric reset (integration notes, Resets); an
+  interconnect that feeds `ahb_hreadyout` straight back can start with a held
+  transfer that is performed after the reset.
 - The worst-emission tiles alone take 5,504 (the bench's own) and 5,537 (the
   model's case) cycles. The 5,500 target is on the sustained workload, which
   meets it, but a stream of such tiles would not.
@@ -175,11 +162,13 @@ records the figures in `runs/signoff.csv`. The stages can be run one by one with
 floorplan and fails if they differ from the committed file. `make vt-eco` is the
 threshold-swap repair of a routed database on its sign-off parasitics. `make eco` is
 the routed repair stage that `make route-repair` (with leaf buffers for the clock
-pins over 50 ps at TT) and `make kit-eco` (with the kit update's swaps) run: it
-repairs on extracted wires and routes again the nets whose pins changed and those
-whose M1 or M2 wires lie on pins of new or moved cells; its router can change other
-nets to clear its markers, and the stage lists those (specification, Routed
-repair). `make views` builds the
+pins over 50 ps at TT and the data pins over 300 ps) and `make kit-eco` (with the
+kit update's swaps) run in rounds until `flow/scripts/eco_state.py` reads no slack
+below 0 and no slew or capacitance miss, three at most; `make route-repair-round
+ROUND=N` runs one round from the current database. The stage repairs on extracted
+wires and routes again the nets whose pins changed and those whose M1 or M2 wires
+lie on pins of new or moved cells; its router can change other nets to clear its
+markers, and the stage lists those (specification, Routed repair). `make views` builds the
 hand-off views (GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and
 pin order) of a signed-off database into `build/views/`. `make kit` builds the
 kit update's technology into `build/kit/`, and `make kit-margin`, `kit-swap` and
