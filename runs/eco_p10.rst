@@ -98,3 +98,22 @@ integration notes require of the chip's interconnect (specification,
 Verification). The same bench passes all 48 runs of each netlist of the first
 round's database as well (``signoff run --only gatesim`` there, before the second
 round).
+
+Own checks and views
+--------------------
+
+``make own-checks NUM_CORES=3`` on the same database after its sign-off: every check
+passes. The bound testbench passes its 12 runs with the proof assumptions asserted
+and the hold phases observed; the four-state check passes on the RTL and the final
+netlist; the scan shift passes on 8 chains (8,667 flops); 5,519 of 55,878 cells are
+SLVT (9.88%); the insertion delay at SS in func is 242.7 to 310.2 ps, mean 268.1 ps;
+idle power is 1.519 of 15.364 mW (9.9%); the port registers lie within 32.9 ps of
+the mean arrival of ``core_clk`` and 9.8 ps of ``fabric_clk`` (placement estimate).
+
+``make views-frozen VIEWS_THREADS=1`` built the hand-off views of the database from
+its sign-off parasitics, one timing model a session, and read each back: the
+abstract (191.160 x 127.440 um, 441 signal pins, ``VDD`` and ``VSS``) passes, and
+each of the six Liberty models holds the 441 ports, 170 inputs with setup or hold
+and 212 outputs from a clock. The mean clock arrival that the models count from is
+238.0 / 190.0 / 165.6 ps for ``core_clk`` and 68.0 / 55.1 / 48.8 ps for
+``fabric_clk`` at SS / TT / FF.
