@@ -181,4 +181,11 @@ signoff-eco:
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) \
 		-D frozen=$(if $(FROZEN_RUN),$(FROZEN_RUN),.) -D run_eco=$(ECO_RUN) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory kit-checks
+	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory views-eco
+
+# the own checks on the ECO database, at the updated capacitance of its sign-off
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks OWN=build/own_eco FLOW_RESULTS=$(ECO_RESULTS) \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
