@@ -108,14 +108,14 @@ reason = "lane 0 of every input beat holds a point, so only pt_in_keep[1] is rea
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["core_reset.first_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin into its own two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["fabric_reset.first_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin into its own two-flop reset synchronizer"
 
 [[crossing]]
