@@ -505,3 +505,39 @@ routed database. The ECO keeps the outline, the pins and their order, the
 registers and the function, so the ECO views replace the frozen views one for
 one. Its timing views are made from its own sign-off parasitics at the new
 capacitance, and the chip should time against those once they are handed off.
+
+On run p10 (run record "Run p10: the second round of the routed repair and the kit
+update's ECO") the ECO swapped 7,349 x1 inverters for ``INVx2`` one for one and
+added 153 buffers, and both databases gave SIGNOFF PASS. Against the frozen views
+the ECO views differ as follows, all at SS unless stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - frozen
+     - ECO
+   * - ``core_clk`` mean arrival of the models, SS / TT / FF
+     - 238.0 / 190.0 / 165.6 ps
+     - 241.7 / 193.0 / 168.2 ps
+   * - ``fabric_clk`` mean arrival of the models, SS / TT / FF
+     - 68.0 / 55.1 / 48.8 ps
+     - 68.5 / 55.6 / 49.2 ps
+   * - ``core_clk`` insertion delay at the clock pins
+     - 242.7 to 310.2 ps
+     - 246.1 to 317.9 ps
+   * - port-register skew (sign-off)
+     - 42.1 ps
+     - 45.0 ps
+   * - IR drop (sign-off, bump feed points)
+     - 1.84%
+     - 1.86%
+   * - power at TT on the workload
+     - 60.4 mW
+     - 60.7 mW
+
+Run p10's databases were built stage by stage at several commits, not by one clean
+``make signoff``; the views are for reading ahead of the release, and release 1.0
+has not been declared. The port arc figures of the table in Port timing above are run
+p2's and have not been measured again on run p10's views.

@@ -117,3 +117,102 @@ each of the six Liberty models holds the 441 ports, 170 inputs with setup or hol
 and 212 outputs from a clock. The mean clock arrival that the models count from is
 238.0 / 190.0 / 165.6 ps for ``core_clk`` and 68.0 / 55.1 / 48.8 ps for
 ``fabric_clk`` at SS / TT / FF.
+
+Kit update ECO
+--------------
+
+``make kit-eco NUM_CORES=12`` at commit ba13efb copied the second-round results to
+``build/flow/eco`` and ran the routed repair stage on the copy with the kit update's
+swaps as its first edit, at the updated capacitance (``make kit`` built the updated
+technology; its check read back x1.10 on M1 to M4 and x1.05 on M5 to M7 from the
+generated extraction rules and layer RC, with resistance unchanged). One round was
+enough, and the whole target took 2 h 3 min with ``make final``.
+
+=======================================  ==========================================
+step                                     result
+=======================================  ==========================================
+frozen database at the new capacitance   setup +17.21 ps, hold +6.51 ps, no slew or
+(SS and FF, the stage's reading)         capacitance miss (at the installed
+                                         capacitance: +33.22 ps and +6.45 ps)
+swaps (``kit_swap.tcl``)                 7,349 banned instances, every one an x1
+                                         inverter, each swapped one for one for
+                                         ``INVx2`` of its flavour, none split; 2,801
+                                         overlaps with a neighbour to legalize
+after the swaps                          setup +26.32 ps, hold +2.97 ps, 1 slew miss
+data pins over 300 ps                    138,527 read, worst 320.3 ps, on 6 nets; 8
+                                         buffers
+repair                                   102 slew misses against the 20% margin, 62
+                                         buffers in 102 nets; no setup endpoint
+                                         below the 15 ps margin; hold 81 endpoints,
+                                         83 hold buffers
+routing                                  6,278 touched nets and 14,798 more at pins
+                                         of new or moved cells; markers 42,381,
+                                         5,480, 3,356, 155, 14, 0 in six passes
+                                         (1 h 48 min), 23.9 GB peak; 1,208 of the
+                                         35,601 other nets changed by the router
+read again after routing                 setup +22.01 ps, hold +4.83 ps, no slew or
+                                         capacitance miss; ``eco_state.py``:
+                                         nothing left to repair
+=======================================  ==========================================
+
+The legalization of the wider inverters moved enough neighbours that the ECO
+routed 21,076 of the 56,677 nets again, so its detailed route is nearly as long
+as the frozen run's (1 h 48 min against 2 h 17 min).
+
+Own checks of the kit update (``make kit-checks``): ``banned_cells.py`` finds no
+banned cell in the ECO netlist (56,039 instances) and, as its check on a bad input,
+7,349 in the frozen netlist (6,017 RVT, 1,320 SLVT and 12 LVT ``INVx1``).
+``eco_count.py`` counts 7,349 one-for-one swaps, 153 added cells (8 data leaf, 62
+repair and 83 hold buffers), none removed and none of another master: 153 changed
+instances, 0.27% of the 55,886 frozen instances against the limit of 6%.
+
+ECO sign-off
+------------
+
+``signoff run signoff/kdtree_builder_eco.toml -j 12 -D frozen=. -D run_eco=eco --out
+build/signoff/kdtree_builder_eco --record`` in the run's clone first gave SIGNOFF
+FAIL with 27 checks passing: only crossings failed, on the two reset pins into their
+synchronizers, which the ECO configuration listed for ``func`` alone (the frozen
+configuration had listed them for both modes since run p9). With the configuration
+of commit 74db3aa the same command (13 min) gave **SIGNOFF PASS**, 28 checks
+passing; not applicable: lock, antenna, rebuilt, levels, faults and record. The
+corners use the updated extraction rules, equivalence is against the frozen netlist,
+and the frozen check (ports, logic, pins, pin order, outline, and the M8 and M9 mesh)
+passes; it counts 7,349 resized, 2,999 moved and 153 added cells.
+
+=======================================  ==========================================
+item                                     ECO database at the new capacitance
+=======================================  ==========================================
+setup, func, SS / TT / FF                +22.0 / +167.2 / +228.7 ps
+hold, func, SS / TT / FF                 +22.5 / +13.5 / +4.8 ps
+setup, shift, SS                         +608.0 ps
+hold, shift, SS / TT / FF                +22.5 / +13.5 / +4.8 ps
+slew                                     none over 320 ps; worst 319.6 ps at SS,
+                                         at the input of a data leaf buffer
+capacitance                              none over
+clock-pin slew at TT                     worst 55.6 ps (limit 60 ps)
+port-register skew                       45.0 ps
+gatesim, equivalence, RTL match, LVS,    pass
+DRC, routing, crossings (216)
+IR drop, power at TT                     1.86%, 60.7 mW
+placed cells, cell area                  56,031, 7,873.7 um2
+=======================================  ==========================================
+
+The worst data slew lies 0.4 ps under the limit, and the worst clock-pin slew 4.4
+ps; both have little margin left for a further change of the wires.
+
+``make own-checks-eco OWN_THREADS=4`` (the own checks on the ECO database with its
+sign-off parasitics and netlist): every check passes. The bound testbench passes its
+12 runs; the four-state check passes; the scan shift passes on 8 chains; 5,527 of
+56,031 cells are SLVT (9.86%); the insertion delay at SS in func is 246.1 to 317.9
+ps, mean 272.9 ps; idle power is 1.528 of 15.679 mW (9.7%). Its port-skew step reads
+the clock tree stage's database, which the ECO copy shares with the frozen run, so
+sign-off's 45.0 ps above is the ECO's figure.
+
+``make views-eco VIEWS_THREADS=2`` built the ECO database's views from its sign-off
+parasitics and read each back: the abstract passes with the same outline and 441
+signal pins, and each of the six Liberty models holds the 441 ports (170 inputs with
+setup or hold in ``func``, 179 in ``shift``, and 212 outputs from a clock). The mean
+clock arrival of the models is 241.7 / 193.0 / 168.2 ps for ``core_clk`` and 68.5 /
+55.6 / 49.2 ps for ``fabric_clk`` at SS / TT / FF, 3 to 4 ps later than the frozen
+views'.
