@@ -1867,7 +1867,11 @@ input stage and the output stage of another function.
 
 Run p2 holds 54,721 instances (54,713 standard cells and 8 SRAMs), so the ECO may
 change at most 3,283. ``scripts/eco_count.py`` gives the count and fails when it
-reaches 6%.
+reaches 6%. The ECO sign-off's goal keeps run p2's bound of 3,282 added and removed
+cells. Run p10's frozen database holds 55,886 instances (bound 3,353); its ECO made
+7,349 one-for-one swaps of x1 inverters and added 153 buffers, and changed no other
+instance (0.27%; run record "Run p10: the second round of the routed repair and the
+kit update's ECO").
 
 
 Margin at the new capacitance
