@@ -216,3 +216,15 @@ setup or hold in ``func``, 179 in ``shift``, and 212 outputs from a clock). The 
 clock arrival of the models is 241.7 / 193.0 / 168.2 ps for ``core_clk`` and 68.5 /
 55.6 / 49.2 ps for ``fabric_clk`` at SS / TT / FF, 3 to 4 ps later than the frozen
 views'.
+
+Margin at the new capacitance
+-----------------------------
+
+``make kit-margin KIT_THREADS=4`` on the frozen database after the second round (its
+two extractions and four timing sessions each with one corner loaded): with the
+installed rules setup at SS is +47.2 ps and hold at FF +6.5 ps, sign-off's figures;
+with the updated rules setup at SS is +17.2 ps (-30.0 ps from the capacitance),
+setup at FF +226.8 ps, hold at FF +6.5 ps and at SS +22.2 ps, with no slew miss at
+either corner. The insertion delay at SS rises from 242.7 to 310.2 ps to 246.3 to
+316.7 ps (mean 268.1 to 272.3 ps). The ECO's repair then found no setup endpoint
+under its 15 ps margin, and the ECO database signs off at +22.0 ps.
