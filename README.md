@@ -84,7 +84,7 @@ tree stage's database, which the ECO does not change. Run p2's figures are in it
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same RTL) | sign-off |
 | surviving mutants | proved or killed | the proofs' environment asserted in all 12 runs of the bound testbench; 16, 23 and 106 proved at module level (commit f8ff07e) | the same, 12 runs | the same, 12 runs | `make mutant-proofs`; `make own-bound` |
 | hold begun in every reachable read phase | all 10 | `make own-bound` passes in run p9's own checks (12 runs) | `make own-bound` passes in run p10's own checks (12 runs) | `make own-bound` passes (12 runs) | `make own-bound` |
-| setup at SS after the kit update's capacitance | margin measured | not run (run p2: -33.9 ps, -26.2 ps from the capacitance) | +17.2 ps on the routed repair stage's reading of this database at the new capacitance (SS and FF; `make kit-margin` not run) | +22.0 ps after the ECO | sign-off; the stage's log
+| setup at SS after the kit update's capacitance | margin measured | not run (run p2: -33.9 ps, -26.2 ps from the capacitance) | +17.2 ps (+47.2 ps with the installed rules, so -30.0 ps from the capacitance; hold at FF +6.5 ps both ways, no slew miss) | +22.0 ps after the ECO | `make kit-margin`; sign-off |
 | banned cells of the kit update | none in the ECO netlist | not counted | 7,349 (every one an x1 inverter) | none | `banned_cells.py` (`make kit-checks`) |
 | changed instances besides one-for-one swaps | under 6% of the frozen instances | - | - | 153 (0.27% of 55,886) | `eco_count.py` (`make kit-checks`); sign-off goal |
 
@@ -127,8 +127,7 @@ Open:
   check, and its views are built, but it rests on the frozen database of a run that
   was not clean, so release 1.0 is not declared. The ECO's legalization of the
   wider inverters moved 2,999 cells, and its route took 21,076 nets again (1 h 48
-  min of detailed routing). `make kit-margin` (the frozen database timed at both
-  capacitances in sessions of their own) has not been run on run p10.
+  min of detailed routing).
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
