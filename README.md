@@ -127,7 +127,9 @@ Open:
   check, and its views are built, but it rests on the frozen database of a run that
   was not clean, so release 1.0 is not declared. The ECO's legalization of the
   wider inverters moved 2,999 cells, and its route took 21,076 nets again (1 h 48
-  min of detailed routing).
+  min of detailed routing). Its margins are thin: the worst data slew is 0.4 ps
+  under the 320 ps limit (at a data leaf buffer's input) and the worst clock-pin
+  slew 4.4 ps under 60 ps at TT.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
