@@ -176,7 +176,8 @@ builds the frozen database to GDS (synthesis, floorplan, placement, clock tree,
 routing, the routed repair `make route-repair`, final) and runs the sign-off
 command, the own checks and the views, and `make signoff-eco` then runs the kit update's ECO on a copy (`make
 kit-eco`, into `build/flow/eco`), its own sign-off configuration
-(`signoff/kdtree_builder_eco.toml`), its own checks and views. `SIGNOFF_ARGS=--record`
+(`signoff/kdtree_builder_eco.toml`), the kit update's own checks (`make kit-checks`),
+the project's own checks on the ECO database (`make own-checks-eco`) and its views. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `make synth floorplan place cts route final`. Each saves its database under
 `build/flow/`, or `build/flow/NAME` with `RUN=NAME`, and sign-off then takes
