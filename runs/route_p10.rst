@@ -145,3 +145,11 @@ the input delays that count from a register's clock pin (``-reference_pin``). Th
 swaps change the masters of registers, so a reference pin that the timer kept from
 before them is the likely cause; that is not confirmed, and the stage is not yet
 mended.
+
+Continuation
+------------
+
+The three open items above were cleared on the same database later: a second round
+of the routed repair (slew and the hold from ``scan_en``) and a testbench whose
+interconnect keeps to the integration notes at power-up (gatesim). See the run
+record "Run p10: the second round of the routed repair and the kit update's ECO".
