@@ -509,7 +509,7 @@ capacitance, and the chip should time against those once they are handed off.
 On run p10 (run record "Run p10: the second round of the routed repair and the kit
 update's ECO") the ECO swapped 7,349 x1 inverters for ``INVx2`` one for one and
 added 153 buffers, and both databases gave SIGNOFF PASS. Against the frozen views
-the ECO views differ as follows, all at SS unless stated:
+the ECO views differ as follows:
 
 .. list-table::
    :header-rows: 1
@@ -524,13 +524,13 @@ the ECO views differ as follows, all at SS unless stated:
    * - ``fabric_clk`` mean arrival of the models, SS / TT / FF
      - 68.0 / 55.1 / 48.8 ps
      - 68.5 / 55.6 / 49.2 ps
-   * - ``core_clk`` insertion delay at the clock pins
+   * - ``core_clk`` insertion delay at the clock pins, SS
      - 242.7 to 310.2 ps
      - 246.1 to 317.9 ps
    * - port-register skew (sign-off)
      - 42.1 ps
      - 45.0 ps
-   * - IR drop (sign-off, bump feed points)
+   * - static IR drop (sign-off, bump feed points)
      - 1.84%
      - 1.86%
    * - power at TT on the workload
