@@ -166,6 +166,13 @@ banned cell in the ECO netlist (56,039 instances) and, as its check on a bad inp
 repair and 83 hold buffers), none removed and none of another master: 153 changed
 instances, 0.27% of the 55,886 frozen instances against the limit of 6%.
 
+.. image:: eco_p10.png
+   :alt: layout of run p10's kit-update ECO database
+
+The picture is drawn by ``make picture`` from the ECO's final database
+(``PLACED=build/flow/eco/.../6_final.odb WORK=build/flow/eco``); at this scale it
+matches the frozen one, since the ECO moved cells by a site or two.
+
 ECO sign-off
 ------------
 
