@@ -171,7 +171,8 @@ instances, 0.27% of the 55,886 frozen instances against the limit of 6%.
 
 The picture is drawn by ``make picture`` from the ECO's final database
 (``PLACED=build/flow/eco/.../6_final.odb WORK=build/flow/eco``); at this scale it
-matches the frozen one, since the ECO moved cells by a site or two.
+matches the frozen one: the ECO's legalization moved cells 792 um in all and
+9.9 um at most.
 
 ECO sign-off
 ------------
