@@ -48,9 +48,14 @@ route:
 # make route-repair and make kit-eco run it. On a copy of run p2 its detailed route
 # stalled at 58 markers and its later passes took 38 GB, on a database whose patches
 # its own extraction had taken off (extraction now runs on a copy).
+# ECO_HOLD_NETS=1 hands every net that keeps its wires to the router as special wiring
+# (flow/scripts/eco.tcl, held nets); tested on the platform's gcd design only.
+ECO_HOLD_NETS ?= 0
+
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 CUT_OHMS="$(KIT_CUT_OHMS)" $(ECO_ARGS)
+		SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=8 CUT_OHMS="$(KIT_CUT_OHMS)" \
+		ECO_HOLD_NETS=$(ECO_HOLD_NETS) $(ECO_ARGS)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 

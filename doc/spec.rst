@@ -1040,6 +1040,25 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    and the router takes them as they are. The stage writes the nets that it routed
    and, separately, any other net whose wires the router changed.
 
+With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
+non-default rule is handed to the router as special wiring: its wire is detached, its
+shapes written as special wires, its guides and instance pins taken off, and all of
+it put back after the route. The router then takes those shapes as fixed, cannot
+change those nets, and has little to load in each tile of its first passes, which
+cover the whole die however few nets it routes. On a copy of run p10's repaired
+database, with 798 nets to route, its first pass reached 70% of the tiles after
+13 min 24 s on 2 threads, against 20 min 50 s on 12 threads for the first round of
+run p10 with 847 nets (about a ninth of the processor time); it held 21 GB. The
+pass was stopped there, so that the route is not yet seen to finish on this design.
+On the platform's ``gcd`` design, a kit update with 161 nets to route went to 0
+markers in six passes with its 273 other nets held (four passes without), the
+router's own check of the result found the same four markers as on the database
+before the update, all on the clock root net, which has a non-default rule, and the
+written netlist was the same as without held nets. A net with a non-default rule is
+not held, since special wiring keeps only the default spacing to new wires. The
+instance pins come off because the router's write-back of pin access stopped with
+signal 11 on the pins of a special net.
+
 Each extraction of the stage runs on a copy of the database in a session of its
 own, since ``extract_parasitics`` takes the router's patches off every wire that it
 reads: on the platform's ``gcd`` design, routed here, an extraction in the session

@@ -371,10 +371,100 @@ set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend droute_args -or_seed $::env(OR_SEED)
 }
+
+# Held nets (ECO_HOLD_NETS=1). The router's first passes cover the whole die whatever
+# it routes: in run p10's first round, with 847 nets to route, the first two took 30
+# and 32 minutes at 12 threads, over half of the round. With every other signal net
+# handed to it as special wiring, the router takes their shapes as fixed and has
+# little to rip up and route in each tile: on a copy of p10's repaired database with
+# 798 nets to route, the first pass reached 70% of its tiles after 13 min 24 s on 2
+# threads, against 20 min 50 s on 12 threads in that round (about a ninth of the
+# processor time), and held 21 GB where the round held 25 GB. On the platform's gcd
+# design, a kit update with 161 nets to route went to 0 markers in six passes with
+# its 273 other nets held. A held net keeps its wire object, detached, and its guides, and
+# gets both back after the route. Its instance pins are taken off the net meanwhile,
+# since the router's write-back of pin access stops with signal 11 on the pins of a
+# special net; they are joined again after. A net with a non-default rule is not
+# held, since a special net's shapes keep only the default spacing to new wires.
+proc hold_nets {block touched decoder} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]
+            || [dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [wire_shapes $wire $decoder]
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        set iterms [$net getITerms]
+        $wire detach
+        $net clearGuides
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[llength $shape] == 3} {
+                lassign $shape via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape layer direction x0 y0 x1 y1
+                set width [expr {$direction == $odb::dbSBox_HORIZONTAL ? $y1 - $y0 : $x1 - $x0}]
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE $direction $width
+            }
+        }
+        $net setSpecial
+        dict set held [$net getName] [list $wire $guides $iterms]
+    }
+    return $held
+}
+proc release_nets {block held} {
+    set wired 0
+    dict for {name kept} $held {
+        lassign $kept wire guides iterms
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wired
+        }
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $new setIsJumper $jumper
+            $new setIsConnectedToTerm $term
+        }
+    }
+    return $wired
+}
+set hold [expr {[env_var_exists_and_non_empty ECO_HOLD_NETS] && $::env(ECO_HOLD_NETS)}]
 for {set attempt 1} {1} {incr attempt} {
+    if {$hold} {
+        set held [hold_nets $block $touched $decoder]
+        puts "eco: [dict size $held] nets held as special wiring"
+    }
     set_thread_count $eco_threads
     set failed [catch {detailed_route {*}$droute_args} message]
     set_thread_count 1
+    if {$hold} {
+        set wired [release_nets $block $held]
+        if {$wired > 0} {
+            error "eco: the router gave wires to $wired held nets"
+        }
+    }
     if {!$failed} break
     set neighbours {}
     foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
