@@ -541,3 +541,13 @@ Run p10's databases were built stage by stage at several commits, not by one cle
 ``make signoff``; the views are for reading ahead of the release, and release 1.0
 has not been declared. The port arc figures of the table in Port timing above are run
 p2's and have not been measured again on run p10's views.
+
+Run p11 (run record "Run p11: make signoff from a clean checkout") rebuilt the
+frozen database by one clean ``make signoff`` and gave SIGNOFF PASS. Its frozen
+views, built by that make run, give a ``core_clk`` mean arrival of the models of
+232.9 / 184.8 / 160.4 ps and a ``fabric_clk`` mean arrival of 67.9 / 55.0 / 48.7 ps
+at SS / TT / FF. The own check reads an insertion delay at the clock pins of 242.3
+to 315.2 ps at SS, and its sign-off a port-register skew of 19.3 ps, a static IR
+drop of 1.84% and 60.3 mW at TT on the workload. The kit update's ECO on run p11's
+database has not been made yet: the ECO column above is run p10's, and the chip
+should not yet take either pair of views as released.

@@ -1088,6 +1088,14 @@ other nets changed by the router. It read setup +33.2 ps, hold +6.5 ps and no
 slew or capacitance miss after routing (run record "Run p10: the second round of
 the routed repair and the kit update's ECO").
 
+On run p11, one clean ``make signoff``, the first round read the routed database
+at setup -25.28 ps, hold -6.51 ps and 26 slew misses, gave 48 clock pins over 50 ps
+seven leaf buffers and 13 nets 24 data leaf buffers, inserted 80 repair and 86 hold
+buffers and routed 1,027 nets again (1 h 5 min of routing); one slew miss at the
+input of one of its own data leaf buffers called for a second round, which routed
+78 nets and read setup +25.64 ps, hold +8.02 ps and no miss. Sign-off of the result
+gave SIGNOFF PASS (run record "Run p11: make signoff from a clean checkout").
+
 Main sizes and margins
 ======================
 

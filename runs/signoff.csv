@@ -1,8 +1,8 @@
 name,figure,value
 kdtree_builder,bench_duplicates_cycles,4820
-kdtree_builder,bench_generated_duplicates_cycles,4842
-kdtree_builder,bench_generated_sorted_cycles,5116
-kdtree_builder,bench_generated_sorted_unskewed_cycles,5102
+kdtree_builder,bench_generated_duplicates_cycles,4833
+kdtree_builder,bench_generated_sorted_cycles,5100
+kdtree_builder,bench_generated_sorted_unskewed_cycles,5125
 kdtree_builder,bench_generated_structured_cycles,5073
 kdtree_builder,bench_generated_structured_unskewed_cycles,6120
 kdtree_builder,bench_generated_voxel_block_cycles,4820
@@ -13,16 +13,16 @@ kdtree_builder,bench_structured_cycles,4912
 kdtree_builder,bench_tile_cycles,4540
 kdtree_builder,bench_voxel_block_cycles,4820
 kdtree_builder,bench_worst_emission_cycles,5537
-kdtree_builder,cell_area_um2,7729.03
+kdtree_builder,cell_area_um2,7739.28
 kdtree_builder,core_area_um2,23677.9
 kdtree_builder,die_area_um2,24361.4
 kdtree_builder,excepted_endpoints,26788
 kdtree_builder,exceptions,19
-kdtree_builder,hold_slack_ns,-0.020003
+kdtree_builder,hold_slack_ns,0.008016
 kdtree_builder,max_delays_ns,11
 kdtree_builder,period_ns,1
-kdtree_builder,power_mw,60.3326
-kdtree_builder,setup_slack_ns,-0.020268
+kdtree_builder,power_mw,60.2727
+kdtree_builder,setup_slack_ns,0.025642
 kdtree_builder,synth_cells,50897
 kdtree_builder,timed_endpoints,44946
-kdtree_builder,wire_length_um,511412
+kdtree_builder,wire_length_um,503361
