@@ -108,8 +108,8 @@ Open:
   under 60 ps at TT. The ECO's legalization of the wider inverters moved 2,999 cells
   on run p10, and its route took 21,076 nets again (1 h 48 min of detailed routing).
 - Run time: run p11's frozen half took 5 h 6 min at 14 threads from an empty
-  `build/` to the sign-off verdict (14:07 to 19:13) (1 h 54 min of detailed routing, 2 h 15 min of
-  routed repair in two rounds). The ECO half took 2 h 3 min on run p10 before its
+  `build/` to the sign-off verdict (14:07 to 19:13; 1 h 54 min of detailed
+  routing, 2 h 15 min of routed repair in two rounds). The ECO half took 2 h 3 min on run p10 before its
   own sign-off, checks and views, so the whole of `make signoff` is longer than one
   work period. `ECO_HOLD_NETS=1` (specification, Routed repair) hands the nets that
   keep their wires to the router as fixed special wiring, which took about a ninth
