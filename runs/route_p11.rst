@@ -17,7 +17,7 @@ stage                       result
 ==========================  ================================================================
 synthesis                   50,897 cells by sign-off's count (the synthesis report:
                             50,905 cells, 12,032 um2), 1 min 30 s
-floorplan, placement        as runs p9 and p10 (3 min 32 s of global placement)
+floorplan, placement        3 min 32 s of global placement
 clock tree                  2,303 hold buffers; setup +39.14 ps, hold +4.76 ps on the
                             flow's estimate (3 min 25 s)
 global route                0 overflow, 612,785 um; repair 704 buffers in 348 nets and
@@ -31,8 +31,8 @@ Global routing inserted 1,300 hold buffers, against 901 on run p10: the flow
 constraints now time the hold of ``scan_en`` from synthesis on (specification, Modes
 and scan), where run p10's stage constraints still cut the whole port. Detailed
 routing took 1 h 54 min at 14 threads against 2 h 18 min at 12 threads on run p10;
-its first pass took 27 min 13 s, as on p10 (26 min 27 s), so the two further threads
-served the later passes only.
+its first pass took 27 min 13 s, about as long as on p10 (26 min 27 s), so the time
+saved came in the later passes.
 
 Routed repair
 -------------
