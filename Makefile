@@ -48,9 +48,10 @@ route:
 # make route-repair and make kit-eco run it. On a copy of run p2 its detailed route
 # stalled at 58 markers and its later passes took 38 GB, on a database whose patches
 # its own extraction had taken off (extraction now runs on a copy).
-# ECO_HOLD_NETS=1 hands every net that keeps its wires to the router as special wiring
-# (flow/scripts/eco.tcl, held nets); tested on the platform's gcd design only.
-ECO_HOLD_NETS ?= 0
+# ECO_HOLD_NETS=1 (the default) hands every net that keeps its wires and has no
+# non-default rule to the router as special wiring (flow/scripts/eco.tcl, held nets);
+# ECO_HOLD_NETS=0 lets the router see and change them.
+ECO_HOLD_NETS ?= 1
 
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -169,20 +170,49 @@ ci: model-test
 # own checks and views, then the kit update's ECO on a copy of it with its own
 # sign-off configuration, own checks and views
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-.PHONY: signoff-frozen signoff-eco
+# make signoff starts the kit update's ECO (make kit-eco) as soon as the frozen routed
+# repair has written its database, and closes the frozen database (final stage,
+# sign-off, own checks, views) beside it, with its output in
+# build/signoff_frozen_close.log; the ECO's single-threaded timing steps leave the
+# cores to it. The ECO's own sign-off waits for both. make signoff-frozen and make
+# signoff-eco run the two halves one after the other.
+.PHONY: signoff-frozen signoff-eco signoff-frozen-db signoff-frozen-close signoff-eco-close
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_ARGS ?=
+FROZEN_CLOSE_LOG = build/signoff_frozen_close.log
 
-signoff: signoff-frozen signoff-eco
+signoff:
+	$(MAKE) --no-print-directory signoff-frozen-db
+	mkdir -p build
+	frozen=0; eco=0; \
+	{ $(MAKE) --no-print-directory signoff-frozen-close > $(FROZEN_CLOSE_LOG) 2>&1; } & pid=$$!; \
+	$(MAKE) --no-print-directory kit-eco || eco=$$?; \
+	wait $$pid || frozen=$$?; \
+	cat $(FROZEN_CLOSE_LOG); \
+	echo "make signoff: frozen close exit $$frozen, kit-eco exit $$eco"; \
+	if [ $$eco -eq 0 ] && [ -s $(FROZEN_ODB) ]; then \
+		$(MAKE) --no-print-directory signoff-eco-close || eco=$$?; \
+	fi; \
+	echo "make signoff: frozen half exit $$frozen, ECO half exit $$eco"; \
+	test $$frozen -eq 0 -a $$eco -eq 0
 
-signoff-frozen:
-	$(MAKE) --no-print-directory synth floorplan feed-points place cts route route-repair final
+signoff-frozen: signoff-frozen-db
+	$(MAKE) --no-print-directory signoff-frozen-close
+
+signoff-frozen-db:
+	$(MAKE) --no-print-directory synth floorplan feed-points place cts route route-repair
+
+signoff-frozen-close:
+	$(MAKE) --no-print-directory final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory views-frozen
 
 signoff-eco:
 	$(MAKE) --no-print-directory kit-eco
+	$(MAKE) --no-print-directory signoff-eco-close
+
+signoff-eco-close:
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) \
 		-D frozen=$(if $(FROZEN_RUN),$(FROZEN_RUN),.) -D run_eco=$(ECO_RUN) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory kit-checks

@@ -1040,7 +1040,7 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    and the router takes them as they are. The stage writes the nets that it routed
    and, separately, any other net whose wires the router changed.
 
-With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
+With ``ECO_HOLD_NETS=1`` (the default; ``ECO_HOLD_NETS=0`` turns it off), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its
 shapes written as special wires, its guides and instance pins taken off, and all of
 it put back after the route. The router then takes those shapes as fixed, cannot

@@ -49,8 +49,11 @@ kit-eco: kit
 	test -s $(FROZEN_RESULTS)/5_route.odb -a -s $(FROZEN_RESULTS)/5_route.sdc
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)/results/asap7/kdtree_builder
-	cp -a $(FROZEN_RESULTS) $(ECO_WORK)/results/asap7/kdtree_builder/base
-	rm -f $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_RESULTS)
+# every result but the final stage's, which make signoff may be writing beside this
+	for file in $(FROZEN_RESULTS)/*; do \
+		case $${file##*/} in 6_*) ;; *) cp -a $$file $(ECO_RESULTS)/ || exit 1;; esac; \
+	done
 	for round in $$(seq 1 $(REPAIR_ROUNDS)); do \
 		if [ $$round -gt 1 ]; then \
 			status=0; python3 flow/scripts/eco_state.py $(KIT_ECO_LOG) || status=$$?; \

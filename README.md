@@ -168,13 +168,17 @@ lock,design,bench,coverage,mutants`, the bound testbench (`make own-bound`), the
 flow through placement with the constraint and floorplan checks, and the early
 sign-off on the placed database.
 
-`make signoff` rebuilds the level from a clean checkout: `make signoff-frozen`
-builds the frozen database to GDS (synthesis, floorplan, placement, clock tree,
-routing, the routed repair `make route-repair`, final) and runs the sign-off
-command, the own checks and the views, and `make signoff-eco` then runs the kit update's ECO on a copy (`make
-kit-eco`, into `build/flow/eco`), its own sign-off configuration
+`make signoff` rebuilds the level from a clean checkout. It builds the frozen
+database through the routed repair (`make signoff-frozen-db`: synthesis, floorplan,
+placement, clock tree, routing, `make route-repair`), then starts the kit update's
+ECO on a copy of it (`make kit-eco`, into `build/flow/eco`) and, beside it, closes the
+frozen database (`make signoff-frozen-close`: final stage to GDS, the sign-off
+command, the own checks and the views, logged in `build/signoff_frozen_close.log`).
+When both have ended it runs the ECO's own sign-off configuration
 (`signoff/kdtree_builder_eco.toml`), the kit update's own checks (`make kit-checks`),
-the project's own checks on the ECO database (`make own-checks-eco`) and its views. `SIGNOFF_ARGS=--record`
+the project's own checks on the ECO database (`make own-checks-eco`) and its views
+(`make signoff-eco-close`). `make signoff-frozen` and `make signoff-eco` run the two
+halves one after the other. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `make synth floorplan place cts route final`. Each saves its database under
 `build/flow/`, or `build/flow/NAME` with `RUN=NAME`, and sign-off then takes
