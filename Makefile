@@ -48,10 +48,10 @@ route:
 # make route-repair and make kit-eco run it. On a copy of run p2 its detailed route
 # stalled at 58 markers and its later passes took 38 GB, on a database whose patches
 # its own extraction had taken off (extraction now runs on a copy).
-# ECO_HOLD_NETS=1 (the default) hands every net that keeps its wires and has no
-# non-default rule to the router as special wiring (flow/scripts/eco.tcl, held nets);
-# ECO_HOLD_NETS=0 lets the router see and change them.
-ECO_HOLD_NETS ?= 1
+# ECO_HOLD_NETS=1 hands every net that keeps its wires and has no non-default rule to
+# the router as special wiring (flow/scripts/eco.tcl, held nets). Off by default: on
+# run p12's first repair round its router stalled at 74 markers against the held wires.
+ECO_HOLD_NETS ?= 0
 
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

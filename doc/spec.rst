@@ -1040,7 +1040,7 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    and the router takes them as they are. The stage writes the nets that it routed
    and, separately, any other net whose wires the router changed.
 
-With ``ECO_HOLD_NETS=1`` (the default; ``ECO_HOLD_NETS=0`` turns it off), every net that keeps its wires and has no
+With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its
 shapes written as special wires, its guides and instance pins taken off, and all of
 it put back after the route. The router then takes those shapes as fixed, cannot
@@ -1049,7 +1049,13 @@ cover the whole die however few nets it routes. On a copy of run p10's repaired
 database, with 798 nets to route, its first pass reached 70% of the tiles after
 13 min 24 s on 2 threads, against 20 min 50 s on 12 threads for the first round of
 run p10 with 847 nets (about a ninth of the processor time); it held 21 GB. The
-pass was stopped there, so that the route is not yet seen to finish on this design.
+pass was stopped there. On the whole design the option did not serve: run p12 (run
+record "Run p12: held nets in the routed repair of the whole design") routed its
+first round's 1,027 nets with 54,764 nets held, and the router's first two passes took
+44 min 21 s at 14 threads, against 46 min for the same round without held nets on run
+p11; its markers went 10,336 / 3,946 / 3,010 / 502 / 132 / 85 / 74 / 74, where run
+p11's went to 0 in seven passes, since the router cannot move a held wire to clear a
+marker against it. The run was stopped in the ninth pass, and the option stays off.
 On the platform's ``gcd`` design, a kit update with 161 nets to route went to 0
 markers in six passes with its 273 other nets held (four passes without), the
 router's own check of the result found the same four markers as on the database

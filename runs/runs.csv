@@ -26,3 +26,4 @@ p9,"clean clone of 1fec118, make -k signoff NUM_CORES=12 SIGNOFF_ARGS=--record",
 p10,"stage by stage: synthesis to placement at bb29ffd, tree and routing at 7d97b18 (7d6c1e8 from global routing on, same stage scripts), make route-repair at 95c3a73, NUM_CORES=12","routed repair, final and whole sign-off in the run's clone (SIGNOFF FAIL, 23 checks pass)",+37.4,0,-23.1 (shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7744
 p10 round 2,"same clone and database: make route-repair-round ROUND=2 and make final at ba13efb, testbench of 2ca7f28, NUM_CORES=12","second repair round, final and whole sign-off in the run's clone (SIGNOFF PASS, 27 checks pass)",+47.2,0,+5.5 (shift FF),0,"0 router markers after the round, 0 judged DRC markers",7748
 p11,"clean clone of 0f85432, make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record","routed repair in two rounds, final, whole sign-off (SIGNOFF PASS, 27 checks) and own checks (all pass)",+25.6,0,+8.0 (func and shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7739
+p12,"clean clone of 94c9675 (held nets on by default), make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record","route stage as run p11; first routed repair round with held nets stopped in its ninth detailed-route pass at 74 markers; no sign-off",-,-,-,0,"74 router markers after 8 passes of the repair round",-

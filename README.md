@@ -109,16 +109,21 @@ Open:
   on run p10, and its route took 21,076 nets again (1 h 48 min of detailed routing).
 - Run time: run p11's frozen half took 5 h 6 min at 14 threads from an empty
   `build/` to the sign-off verdict (14:07 to 19:13; 1 h 54 min of detailed
-  routing, 2 h 15 min of routed repair in two rounds). The ECO half took 2 h 3 min on run p10 before its
-  own sign-off, checks and views, so the whole of `make signoff` is longer than one
-  work period. `ECO_HOLD_NETS=1` (specification, Routed repair) hands the nets that
-  keep their wires to the router as fixed special wiring, which took about a ninth
-  of the processor time in the router's first pass on a copy of run p10's database;
-  it is off by default, since it has been seen to finish only on the platform's
-  `gcd` design.
+  routing, 2 h 15 min of routed repair in two rounds), and 5 h 30 min with its own
+  checks and views. The ECO half took 2 h 3 min on run p10 before its own sign-off,
+  checks and views, so the whole of `make signoff` is longer than one work period.
+  `make signoff` now starts the kit update's ECO beside the frozen final stage,
+  sign-off, own checks and views, which takes those (about 35 minutes on run p11)
+  off the critical path; that arrangement has not yet run to its end. Every detailed
+  route of the routed repair covers the whole die in its first passes (about 45
+  minutes at 14 threads however few nets it routes). Held nets (`ECO_HOLD_NETS=1`,
+  specification, Routed repair) were meant to cut that and were tried on the whole
+  design in run p12: its first two passes took as long as without them, and the
+  router stalled at 74 markers against the held wires (run record "Run p12: held
+  nets in the routed repair of the whole design"), so they are off by default.
 - The routed repair's router changes wires of nets it was not handed to clear its
   markers (802 in run p11's first round and 114 in its second); the stage lists
-  them.
+  them. Held nets would stop that, but stall the router (run p12, above).
 - A round of the routed repair reads the database that the round before wrote
   about 24 ps worse in setup than that round read it after routing (run p11: +14.93
   ps, then -8.96 ps; run p10: +39.60 ps, then +13.11 ps, where sign-off read +37.4
