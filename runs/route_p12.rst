@@ -61,5 +61,9 @@ stays for a later look at the markers it leaves.
 What follows in the same clone
 ------------------------------
 
-``make route-repair NUM_CORES=14 ECO_HOLD_NETS=0`` was started at 01:02 on the same
-clone, from the route stage's database; it is not part of the make signoff run.
+``make route-repair NUM_CORES=14 ECO_HOLD_NETS=0`` was started at 01:01 on the same
+clone, from the route stage's database; it is not part of the make signoff run. Its
+first round repeated run p11's first round line for line: the same edits and repair,
+393 touched nets and 634 more at pins of new or moved cells, and markers 9,956 / 646 /
+341 / 6 / 1 / 1 after six passes (the first 25 min 45 s at 14 threads). The work
+period ended in its seventh pass, so this record has no figure after it.
