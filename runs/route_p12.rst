@@ -65,5 +65,7 @@ What follows in the same clone
 clone, from the route stage's database; it is not part of the make signoff run. Its
 first round repeated run p11's first round line for line: the same edits and repair,
 393 touched nets and 634 more at pins of new or moved cells, and markers 9,956 / 646 /
-341 / 6 / 1 / 1 after six passes (the first 25 min 45 s at 14 threads). The work
-period ended in its seventh pass, so this record has no figure after it.
+341 / 6 / 1 / 1 / 0 in seven passes (the first 25 min 45 s at 14 threads), 802 of
+55,326 other nets changed by the router, and the same reading after routing (setup
++14.93 ps, hold +3.73 ps, 1 slew miss, no capacitance miss). The round ended at
+02:24; its second round had only begun when the work period ended.
