@@ -1043,9 +1043,9 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
 With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its
 shapes written as special wires, its guides and instance pins taken off, and all of
-it put back after the route. The router then takes those shapes as fixed, cannot
-change those nets, and has little to load in each tile of its first passes, which
-cover the whole die however few nets it routes. On a copy of run p10's repaired
+it put back after the route. The router then takes those shapes as fixed and cannot
+change those nets; the option was meant to leave it little to load in each tile of
+its first passes, which cover the whole die however few nets it routes. On a copy of run p10's repaired
 database, with 798 nets to route, its first pass reached 70% of the tiles after
 13 min 24 s on 2 threads, against 20 min 50 s on 12 threads for the first round of
 run p10 with 847 nets (about a ninth of the processor time); it held 21 GB. The

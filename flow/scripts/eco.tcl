@@ -381,7 +381,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 # threads, against 20 min 50 s on 12 threads in that round (about a ninth of the
 # processor time), and held 21 GB where the round held 25 GB. On the platform's gcd
 # design, a kit update with 161 nets to route went to 0 markers in six passes with
-# its 273 other nets held. A held net keeps its wire object, detached, and its guides, and
+# its 273 other nets held. On the whole design (run p12's first round, 1,027 nets to
+# route, 54,764 held) the first two passes took as long as without held nets and the
+# router stalled at 74 markers against the held wires, so make leaves the option off
+# (ECO_HOLD_NETS). A held net keeps its wire object, detached, and its guides, and
 # gets both back after the route. Its instance pins are taken off the net meanwhile,
 # since the router's write-back of pin access stops with signal 11 on the pins of a
 # special net; they are joined again after. A net with a non-default rule is not
