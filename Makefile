@@ -173,20 +173,23 @@ ci: model-test
 # make signoff starts the kit update's ECO (make kit-eco) as soon as the frozen routed
 # repair has written its database, and closes the frozen database (final stage,
 # sign-off, own checks, views) beside it, with its output in
-# build/signoff_frozen_close.log; the ECO's single-threaded timing steps leave the
-# cores to it. The ECO's own sign-off waits for both. make signoff-frozen and make
-# signoff-eco run the two halves one after the other.
+# build/signoff_frozen_close.log. The two share the cores: the close gets CLOSE_CORES
+# and the ECO the rest, so that neither waits on the other for a thread. The ECO's own
+# sign-off waits for both. make signoff-frozen and make signoff-eco run the two halves
+# one after the other.
 .PHONY: signoff-frozen signoff-eco signoff-frozen-db signoff-frozen-close signoff-eco-close
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_ARGS ?=
 FROZEN_CLOSE_LOG = build/signoff_frozen_close.log
+CLOSE_CORES ?= 4
+ECO_CORES = $(shell cores=$$(( $(NUM_CORES) - $(CLOSE_CORES) )); [ $$cores -gt 0 ] || cores=1; echo $$cores)
 
 signoff:
 	$(MAKE) --no-print-directory signoff-frozen-db
 	mkdir -p build
 	frozen=0; eco=0; \
-	{ $(MAKE) --no-print-directory signoff-frozen-close > $(FROZEN_CLOSE_LOG) 2>&1; } & pid=$$!; \
-	$(MAKE) --no-print-directory kit-eco || eco=$$?; \
+	{ $(MAKE) --no-print-directory signoff-frozen-close NUM_CORES=$(CLOSE_CORES) > $(FROZEN_CLOSE_LOG) 2>&1; } & pid=$$!; \
+	$(MAKE) --no-print-directory kit-eco NUM_CORES=$(ECO_CORES) || eco=$$?; \
 	wait $$pid || frozen=$$?; \
 	cat $(FROZEN_CLOSE_LOG); \
 	echo "make signoff: frozen close exit $$frozen, kit-eco exit $$eco"; \
