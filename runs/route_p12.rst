@@ -69,3 +69,61 @@ first round repeated run p11's first round line for line: the same edits and rep
 55,326 other nets changed by the router, and the same reading after routing (setup
 +14.93 ps, hold +3.73 ps, 1 slew miss, no capacitance miss). The round ended at
 02:24; its second round had only begun when the work period ended.
+
+Second round and the frozen close
+---------------------------------
+
+The next work period went on in the same clone at 02:50 with the steps that ``make
+signoff`` runs after the first round, each by its own make command with
+``ECO_HOLD_NETS=0``: ``make route-repair-round ROUND=2 NUM_CORES=14``, then ``make
+signoff-frozen-close NUM_CORES=4 SIGNOFF_ARGS=--record`` beside ``make kit-eco
+NUM_CORES=10`` (run record "Run p12: the kit update's ECO on a make-built frozen
+database"). The database is therefore built by make at one commit from a clean clone,
+but not by one make run.
+
+The second round repeated run p11's second round line for line.
+
+=======================================  ==========================================
+step                                     result
+=======================================  ==========================================
+routed database as read (SS and FF)      setup -8.96 ps (43 endpoints, worst
+                                         ``emitter.point_skid[113]``), hold +3.73 ps,
+                                         1 slew miss
+clock pins at TT                         8,691 read, worst 48.3 ps, none over 50 ps
+data pins over 300 ps                    138,354 read, worst 343.4 ps, on 1 net
+                                         (``net6229``); 1 ``BUFx4f`` leaf buffer
+repair                                   40 slew misses against the 20% margin, 3
+                                         buffers; setup 33 cells resized (28 by
+                                         threshold), +25.90 ps; hold 7 endpoints, 7
+                                         hold buffers
+routing                                  29 touched nets and 49 more at pins of new
+                                         or moved cells; markers 515, 37, 13, 0 in
+                                         four passes (28 min 49 s and 28 min 7 s in
+                                         the first two, 59 min 46 s in all at 14
+                                         threads, 28.2 GB peak); 114 of 56,286
+                                         other nets changed by the router
+read again after routing                 setup +25.64 ps, hold +8.02 ps, no slew or
+                                         capacitance miss; ``eco_state.py``: nothing
+                                         left to repair
+=======================================  ==========================================
+
+The round ended at 04:03. ``make signoff-frozen-close`` then ran the final stage,
+``signoff run signoff/kdtree_builder.toml -j 4 --out build/signoff/kdtree_builder
+--record``, ``make own-checks`` and ``make views-frozen`` on 4 threads, beside the
+kit update's ECO on the other 10:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 459 s
+   PASS  gatesim      24 of 24 items passed, 1860 s
+   PASS  drc          3 of 3 items passed, 2107 s
+   SIGNOFF PASS kdtree_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The 27 figures that ``--record`` wrote equal run p11's in ``runs/signoff.csv`` line for
+line (setup slack 25.642 ps, hold slack 8.016 ps, 7,739.28 um2 of cells, 60.27 mW).
+The own checks all pass with run p11's figures: the bound testbench's 12 runs, the
+four-state check on the RTL and the final netlist, the scan shift on 8 chains (8,667
+flops), 5,504 of 55,718 cells SLVT (9.88%), insertion delay at SS 242.3 to 315.2 ps
+(mean 262.6 ps), idle power 1.518 of 15.285 mW (9.9%), port registers within 32.9 ps
+of ``core_clk``'s mean arrival and 9.8 ps of ``fabric_clk``'s. The views were built
+and each read back. The sign-off ended at 04:46 and the views at 05:14.
