@@ -506,10 +506,11 @@ registers and the function, so the ECO views replace the frozen views one for
 one. Its timing views are made from its own sign-off parasitics at the new
 capacitance, and the chip should time against those once they are handed off.
 
-On run p10 (run record "Run p10: the second round of the routed repair and the kit
-update's ECO") the ECO swapped 7,349 x1 inverters for ``INVx2`` one for one and
-added 153 buffers, and both databases gave SIGNOFF PASS. Against the frozen views
-the ECO views differ as follows:
+Release 1.0 is run p12's frozen database, which equals run p11's, and the ECO
+database that ``make kit-eco`` built from it (run record "Run p12: the kit update's
+ECO on a make-built frozen database"). The ECO swapped 7,353 x1 inverters for
+``INVx2`` one for one and added 163 buffers, and both databases gave SIGNOFF PASS.
+Against the frozen views the ECO views differ as follows:
 
 .. list-table::
    :header-rows: 1
@@ -519,35 +520,27 @@ the ECO views differ as follows:
      - frozen
      - ECO
    * - ``core_clk`` mean arrival of the models, SS / TT / FF
-     - 238.0 / 190.0 / 165.6 ps
-     - 241.7 / 193.0 / 168.2 ps
+     - 232.9 / 184.8 / 160.4 ps
+     - 236.2 / 187.4 / 162.6 ps
    * - ``fabric_clk`` mean arrival of the models, SS / TT / FF
-     - 68.0 / 55.1 / 48.8 ps
-     - 68.5 / 55.6 / 49.2 ps
+     - 67.9 / 55.0 / 48.7 ps
+     - 68.4 / 55.5 / 49.1 ps
    * - ``core_clk`` insertion delay at the clock pins, SS
-     - 242.7 to 310.2 ps
-     - 246.1 to 317.9 ps
-   * - port-register skew (sign-off)
-     - 42.1 ps
-     - 45.0 ps
+     - 242.3 to 315.2 ps
+     - 246.4 to 323.4 ps
+   * - port-register skew (sign-off, SS)
+     - 19.3 ps
+     - 19.2 ps
    * - static IR drop (sign-off, bump feed points)
      - 1.84%
-     - 1.86%
+     - 1.87%
    * - power at TT on the workload
-     - 60.4 mW
-     - 60.7 mW
+     - 60.3 mW
+     - 60.6 mW
 
-Run p10's databases were built stage by stage at several commits, not by one clean
-``make signoff``; the views are for reading ahead of the release, and release 1.0
-has not been declared. The port arc figures of the table in Port timing above are run
-p2's and have not been measured again on run p10's views.
-
-Run p11 (run record "Run p11: make signoff from a clean checkout") rebuilt the
-frozen database by one clean ``make signoff`` and gave SIGNOFF PASS. Its frozen
-views, built by that make run, give a ``core_clk`` mean arrival of the models of
-232.9 / 184.8 / 160.4 ps and a ``fabric_clk`` mean arrival of 67.9 / 55.0 / 48.7 ps
-at SS / TT / FF. The own check reads an insertion delay at the clock pins of 242.3
-to 315.2 ps at SS, and its sign-off a port-register skew of 19.3 ps, a static IR
-drop of 1.84% and 60.3 mW at TT on the workload. The kit update's ECO on run p11's
-database has not been made yet: the ECO column above is run p10's, and the chip
-should not yet take either pair of views as released.
+Both databases were built by make at one commit, but not by one ``make signoff``
+run, which is longer than a work period on the machine that built them, so the
+design is not signed off in that sense. The port arc figures of the table in Port
+timing above are run p2's and have not been measured again on the release views.
+Run p10's ECO views (run record "Run p10: the second round of the routed repair and
+the kit update's ECO") are superseded.

@@ -1904,7 +1904,10 @@ reaches 6%. The ECO sign-off's goal keeps run p2's bound of 3,282 added and remo
 cells. Run p10's frozen database holds 55,886 instances (bound 3,353); its ECO made
 7,349 one-for-one swaps of x1 inverters and added 153 buffers, and changed no other
 instance (0.27%; run record "Run p10: the second round of the routed repair and the
-kit update's ECO").
+kit update's ECO"). Run p12's frozen database holds 55,726 instances (bound 3,344); its ECO made
+7,353 one-for-one swaps, added 163 buffers and gave 6 cells another flavour or size,
+169 changes in all (0.30%; run record "Run p12: the kit update's ECO on a make-built
+frozen database").
 
 
 Margin at the new capacitance

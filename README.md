@@ -21,12 +21,16 @@ netlist, SPEF per corner, SDC per mode, pin order) and read the six Liberty mode
 back (pass). Its figures are in `runs/signoff.csv` (`--record`) and
 in the run record "Run p11: make signoff from a clean checkout".
 
-The kit update's ECO half of that make run (`make signoff-eco`) had not finished
-when these records were made. The kit update therefore still rests on run p10
-(run record "Run p10: the second round of the routed repair and the kit update's
-ECO"), whose ECO database gave SIGNOFF PASS with 28 checks at the updated
-capacitance, but whose stages ran at several commits; **release 1.0 is not
-declared**, and the ECO database is not signed off by a clean run.
+The kit update's ECO database gives **SIGNOFF PASS kdtree_builder_eco: 28 passed**
+at the updated capacitance, with its own checks and views. Run p12, a clean clone of
+commit 94c9675, rebuilt run p11's frozen database and sign-off line for line, and
+`make kit-eco` then built the ECO database from it (run records "Run p12: held nets
+in the routed repair of the whole design" and "Run p12: the kit update's ECO on a
+make-built frozen database"). **Release 1.0** is run p12's frozen and ECO databases
+and their views. The design is not signed off in the requirement's sense of one
+`make signoff` run: run p12 built both databases by make at one commit, but in
+several make commands over two work periods, because the whole of `make signoff`
+takes about 9 hours on this machine (run p12's step times), longer than a work period.
 
 ![layout of run p11 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p11.png)
 
@@ -36,46 +40,46 @@ The frozen column is run p11, from commit 0f85432: its sign-off in the same make
 (`signoff run signoff/kdtree_builder.toml -j 14 --out build/signoff/kdtree_builder
 --record`) and the own checks that `make own-checks` ran after it, also in that make
 run (run record "Run p11: make signoff from a clean checkout"). The ECO column is
-run p10's kit update: `make kit-eco` at commit ba13efb on a copy of p10's database
-after its second repair round, `signoff run signoff/kdtree_builder_eco.toml -j 12 -D
-frozen=. -D run_eco=eco --out build/signoff/kdtree_builder_eco --record` with the
-configuration of commit 74db3aa, `make kit-checks` and `make own-checks-eco` (run
-record "Run p10: the second round of the routed repair and the kit update's ECO");
-not a clean run. Runs p9 and p10's frozen figures are in their run records.
+run p12's kit update: `make kit-eco NUM_CORES=10` at commit 94c9675 on a copy of run
+p12's frozen database, which equals run p11's, then `make signoff-eco-close
+NUM_CORES=14 SIGNOFF_ARGS=--record` (`signoff run signoff/kdtree_builder_eco.toml -j
+14 -D frozen=. -D run_eco=eco --out build/signoff/kdtree_builder_eco --record`, `make
+kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run record
+"Run p12: the kit update's ECO on a make-built frozen database"). Run p10's ECO and runs p9 and p10's frozen figures are in their run records.
 
-| target | limit | run p11 frozen, clean `make signoff` (sign-off) | run p10 kit-update ECO, new capacitance (sign-off, not a clean run) | from |
+| target | limit | run p11 frozen, clean `make signoff` (sign-off) | run p12 kit-update ECO from the equal frozen database, new capacitance (sign-off) | from |
 |---|---|---|---|---|
 | sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | 4,540 | sign-off bench |
-| placed standard cells | about 50,000 | 55,718 (50,897 synthesized); 2,303 hold buffers at the tree, 1,300 more and 704 repair buffers at global route; the two repair rounds added 7 clock leaf, 25 data leaf, 83 repair and 93 hold buffers | 56,031 (7,349 one-for-one swaps; 8 data leaf, 62 repair and 83 hold buffers added to p10's 55,878) | sign-off; flow logs |
-| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0%; 56.9% final | the same; 57.5% final | floorplan; sign-off |
-| setup, func, SS / TT / FF, 5% OCV | 0 | +25.6 / +162.3 / +224.7 ps | +22.0 / +167.2 / +228.7 ps | sign-off |
-| hold, func, SS / TT / FF | 0 | +21.6 / +13.3 / +8.0 ps | +22.5 / +13.5 / +4.8 ps | sign-off |
-| hold, shift, SS / TT / FF | 0 | +21.6 / +13.3 / +8.0 ps | +22.5 / +13.5 / +4.8 ps | sign-off |
-| setup, shift, SS | 0 | +582.0 ps | +608.0 ps | sign-off |
-| slew | 320 ps | none over (worst 294.3 ps at SS) | none over (worst 319.6 ps at SS) | sign-off |
-| capacitance | Liberty limits | none over (worst 15.34 of 23.04 fF) | none over | sign-off |
-| clock slew at TT | 60 ps | none over, worst 48.3 ps | none over, worst 55.6 ps | sign-off |
-| port-register skew | 50 ps | 19.3 ps (core_clk, SS), passes at every corner | 45.0 ps, passes | sign-off clocks |
-| core clock insertion delay at SS | at most 350 ps | 242.3 to 315.2 ps, mean 262.6 ps (passes) | 246.1 to 317.9 ps, mean 272.9 ps (passes) | `insertion_delay.tcl` |
+| placed standard cells | about 50,000 | 55,718 (50,897 synthesized); 2,303 hold buffers at the tree, 1,300 more and 704 repair buffers at global route; the two repair rounds added 7 clock leaf, 25 data leaf, 83 repair and 93 hold buffers | 55,881 (7,353 one-for-one swaps; 15 data leaf, 59 repair and 89 hold buffers added to the frozen 55,718) | sign-off; flow logs |
+| outline | 3:2 at 54% at the floorplan | die 191.16 x 127.44 um (24,361 um2), 54.0%; 56.9% final | the same (frozen check: ports, pins, pin order and outline unchanged) | floorplan; sign-off |
+| setup, func, SS / TT / FF, 5% OCV | 0 | +25.6 / +162.3 / +224.7 ps | +15.1 / +158.7 / +220.4 ps | sign-off |
+| hold, func, SS / TT / FF | 0 | +21.6 / +13.3 / +8.0 ps | +23.0 / +14.0 / +4.8 ps | sign-off |
+| hold, shift, SS / TT / FF | 0 | +21.6 / +13.3 / +8.0 ps | +23.0 / +14.0 / +4.8 ps | sign-off |
+| setup, shift, SS | 0 | +582.0 ps | +606.6 ps | sign-off |
+| slew | 320 ps | none over (worst 294.3 ps at SS) | none over (worst 306.3 ps at SS) | sign-off |
+| capacitance | Liberty limits | none over (worst 15.34 of 23.04 fF) | none over (worst 17.21 of 23.04 fF) | sign-off |
+| clock slew at TT | 60 ps | none over, worst 48.3 ps | none over, worst 52.9 ps | sign-off |
+| port-register skew | 50 ps | 19.3 ps (core_clk, SS), passes at every corner | 19.2 ps (core_clk, SS), passes at every corner | sign-off clocks |
+| core clock insertion delay at SS | at most 350 ps | 242.3 to 315.2 ps, mean 262.6 ps (passes) | 246.4 to 323.4 ps, mean 267.2 ps (passes) | `insertion_delay.tcl` |
 | global routing overflow | 0 | 0 (612,785 um) | incremental global route, not reported | flow |
-| detailed routing markers | 0 | 0 after 8 passes (1 h 54 min at 14 threads); the repair rounds' routes 0 after 7 and after 4 passes (1 h 5 min and 46 min) | 0 after 6 passes (1 h 48 min at 12 threads), 21,076 nets routed again | flow |
+| detailed routing markers | 0 | 0 after 8 passes (1 h 54 min at 14 threads); the repair rounds' routes 0 after 7 and after 4 passes (1 h 5 min and 46 min) | 0 after 8 passes (3 h 8 min at 10 threads), 21,094 nets routed again | flow |
 | DRC | no class beyond a stock block's | none judged | none judged | sign-off |
 | LVS, equivalence, RTL match | pass | pass | pass (equivalence against the frozen netlist) | sign-off |
-| gate-level bench on the final netlist | pass from every start | pass (24 of 24) | pass from every start | sign-off |
+| gate-level bench on the final netlist | pass from every start | pass (24 of 24) | pass (24 of 24) | sign-off |
 | crossings | every crossing listed | 216 crossings, passes in both modes | 216 crossings, passes in both modes | sign-off |
-| static IR drop, bump feed points | at most 2% per rail | 1.84% | 1.86% | sign-off |
-| power at TT on the workload | none | 60.3 mW | 60.7 mW | sign-off |
-| idle standard-cell power | at most 15% of full load | 9.9% (1.518 of 15.285 mW) | 9.7% (1.528 of 15.679 mW) | `idle_power.tcl` |
-| SLVT share of cells | at most 25% | 9.88% (5,504 of 55,718) | 9.86% (5,527 of 56,031) | `slvt_share.tcl` |
+| static IR drop, bump feed points | at most 2% per rail | 1.84% | 1.87% | sign-off |
+| power at TT on the workload | none | 60.3 mW | 60.6 mW | sign-off |
+| idle standard-cell power | at most 15% of full load | 9.9% (1.518 of 15.285 mW) | 9.8% (1.526 of 15.592 mW) | `idle_power.tcl` |
+| SLVT share of cells | at most 25% | 9.88% (5,504 of 55,718) | 9.88% (5,519 of 55,881) | `slvt_share.tcl` |
 | control outputs after reset | none unknown | none | none | `xcheck.sh` on the final netlist |
 | scan shift through every chain | every bit right | 0 wrong on 8 chains (8,667 flops) | 0 wrong on 8 chains (8,667 flops) | `scan_shift.sh` on the final netlist |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | 99.4% and 98.9% (same RTL) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same RTL) | sign-off |
 | surviving mutants | proved or killed | the proofs' environment asserted in all 12 runs of the bound testbench; 16, 23 and 106 proved at module level (commit f8ff07e) | the same, 12 runs | `make mutant-proofs`; `make own-bound` |
 | hold begun in every reachable read phase | all 10 | `make own-bound` passes (12 runs) | `make own-bound` passes (12 runs) | `make own-bound` |
-| setup at SS after the kit update's capacitance | margin measured | not measured on run p11 (run p10's frozen database: +17.2 ps, +47.2 ps with the installed rules) | +22.0 ps after the ECO | `make kit-margin`; sign-off |
-| banned cells of the kit update | none in the ECO netlist | not counted on run p11 (7,349 on run p10's, every one an x1 inverter) | none | `banned_cells.py` (`make kit-checks`) |
-| changed instances besides one-for-one swaps | under 6% of the frozen instances | - | 153 (0.27% of 55,886) | `eco_count.py` (`make kit-checks`); sign-off goal |
+| setup at SS after the kit update's capacitance | margin measured | +25.6 ps with the installed rules, -3.6 ps with the updated ones (`make kit-margin` on run p12's equal frozen database) | +15.1 ps after the ECO | `make kit-margin`; sign-off |
+| banned cells of the kit update | none in the ECO netlist | 7,353 (run p12's equal frozen database), every one an x1 inverter | none | `banned_cells.py` (`make kit-checks`) |
+| changed instances besides one-for-one swaps | under 6% of the frozen instances | - | 169 (0.30% of 55,726): 163 added buffers and 6 cells of another flavour or size; sign-off goal 163 added and removed (at most 3,282) | `eco_count.py` (`make kit-checks`); sign-off goal |
 
 ## Closed and open
 
@@ -84,7 +88,10 @@ the testbench with coverage and mutants, constraints in both modes, scan with
 eight chains, routing to GDS, the routed repair, and the frozen database: run p11,
 one clean `make signoff`, gave SIGNOFF PASS with no pending row, and every own
 check passes on it (the bound testbench, four-state reset check, scan shift on 8
-chains, SLVT share, insertion delay at SS, idle power, port-register skew).
+chains, SLVT share, insertion delay at SS, idle power, port-register skew). The kit
+update: the ECO database that make builds from the frozen one gives SIGNOFF PASS at
+the new capacitance with every own check and the kit checks passing (run p12), and
+the views of both databases are built; they are release 1.0.
 The clock tree's designed top (specification, Clocking) brought the clock pins over
 60 ps from 90 to 9, the insertion delay from 375 ps to 332 ps and the port skew
 under its limit; the routed repair's leaf buffers took the last clock pins under
@@ -97,30 +104,27 @@ environment and observes a hold in every reachable read phase.
 
 Open:
 
-- Kit update and release 1.0: the ECO half of run p11 (`make signoff-eco`: the kit
-  update's ECO on a copy of p11's database, its sign-off, `make kit-checks`, `make
-  own-checks-eco` and `make views-eco`) had not finished when these records were
-  made, so no ECO database of a clean run is signed off, and release 1.0 is not
-  declared. Run p10's ECO database gives SIGNOFF PASS and passes every own check,
-  and its views are built, but it rests on a frozen database whose stages ran at
-  several commits. Its margins are thin: the worst data slew is 0.4 ps under the
-  320 ps limit (at a data leaf buffer's input) and the worst clock-pin slew 4.4 ps
-  under 60 ps at TT. The ECO's legalization of the wider inverters moved 2,999 cells
-  on run p10, and its route took 21,076 nets again (1 h 48 min of detailed routing).
-- Run time: run p11's frozen half took 5 h 6 min at 14 threads from an empty
-  `build/` to the sign-off verdict (14:07 to 19:13; 1 h 54 min of detailed
-  routing, 2 h 15 min of routed repair in two rounds), and 5 h 30 min with its own
-  checks and views. The ECO half took 2 h 3 min on run p10 before its own sign-off,
-  checks and views, so the whole of `make signoff` is longer than one work period.
-  `make signoff` now starts the kit update's ECO beside the frozen final stage,
-  sign-off, own checks and views, which takes those (about 35 minutes on run p11)
-  off the critical path; that arrangement has not yet run to its end. Every detailed
-  route of the routed repair covers the whole die in its first passes (about 45
-  minutes at 14 threads however few nets it routes). Held nets (`ECO_HOLD_NETS=1`,
-  specification, Routed repair) were meant to cut that and were tried on the whole
-  design in run p12: its first two passes took as long as without them, and the
-  router stalled at 74 markers against the held wires (run record "Run p12: held
-  nets in the routed repair of the whole design"), so they are off by default.
+- One `make signoff` run: the design is not signed off in that sense. Run p12
+  built the frozen and the ECO databases by make at one commit (94c9675, with
+  `ECO_HOLD_NETS=0`, the default since), but by several make commands over two work
+  periods. Its step times at 14 threads: 2 h 29 min to the routed database, 1 h 23
+  min and 1 h 14 min for the two routed repair rounds, 3 h 28 min for the kit
+  update's ECO to GDS on 10 threads beside the frozen close (1 h 10 min on 4), and
+  about 35 min for the ECO's sign-off, own checks and views: about 9 h in all,
+  longer than a work period. Every detailed route of a repair covers the whole die
+  in its first two passes (46 and 57 min at 14 threads in run p12's two repair
+  rounds, 1 h 49 min at 10 threads in the ECO), however few nets it routes, which is the larger
+  part of that time. Held nets (`ECO_HOLD_NETS=1`, specification, Routed repair)
+  were meant to cut it, but run p12's first two passes took as long with them and
+  the router stalled at 74 markers against the held wires (run record "Run p12:
+  held nets in the routed repair of the whole design"), so they are off.
+- `make signoff` fixes the thread counts of the frozen close and the ECO when it
+  starts them (`CLOSE_CORES`, 4 by default, and the rest); on run p12 the close
+  ended at 05:14 and four cores then stood idle beside the ECO's route for about two
+  hours.
+- The ECO leaves 4.8 ps of hold at FF and 15.1 ps of setup at SS; the frozen
+  database alone would miss setup at SS by 3.6 ps at the new capacitance (`make
+  kit-margin`).
 - The routed repair's router changes wires of nets it was not handed to clear its
   markers (802 in run p11's first round and 114 in its second); the stage lists
   them. Held nets would stop that, but stall the router (run p12, above).
