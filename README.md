@@ -27,7 +27,7 @@ commit 94c9675, rebuilt run p11's frozen database and sign-off line for line, an
 `make kit-eco` then built the ECO database from it (run records "Run p12: held nets
 in the routed repair of the whole design" and "Run p12: the kit update's ECO on a
 make-built frozen database"). **Release 1.0** is run p12's frozen and ECO databases
-and their views. The design is not signed off in the requirement's sense of one
+and their views. The design is not signed off by one
 `make signoff` run: run p12 built both databases by make at one commit, but in
 several make commands over two work periods, because the whole of `make signoff`
 takes about 9 hours on this machine (run p12's step times), longer than a work period.
