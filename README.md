@@ -78,7 +78,7 @@ kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run rec
 | surviving mutants | proved or killed | the proofs' environment asserted in all 12 runs of the bound testbench; 16, 23 and 106 proved at module level (commit f8ff07e) | the same, 12 runs | `make mutant-proofs`; `make own-bound` |
 | hold begun in every reachable read phase | all 10 | `make own-bound` passes (12 runs) | `make own-bound` passes (12 runs) | `make own-bound` |
 | setup at SS after the kit update's capacitance | margin measured | +25.6 ps with the installed rules, -3.6 ps with the updated ones (`make kit-margin` on run p12's equal frozen database) | +15.1 ps after the ECO | `make kit-margin`; sign-off |
-| banned cells of the kit update | none in the ECO netlist | 7,353 (run p12's equal frozen database), every one an x1 inverter | none | `banned_cells.py` (`make kit-checks`) |
+| banned cells of the kit update | none in the ECO netlist | 7,353 found by the ECO's swap step in run p12's equal frozen database, every one an x1 inverter | none | `banned_cells.py` (`make kit-checks`) |
 | changed instances besides one-for-one swaps | under 6% of the frozen instances | - | 169 (0.30% of 55,726): 163 added buffers and 6 cells of another flavour or size; sign-off goal 163 added and removed (at most 3,282) | `eco_count.py` (`make kit-checks`); sign-off goal |
 
 ## Closed and open
@@ -110,7 +110,7 @@ Open:
   periods. Its step times at 14 threads: 2 h 29 min to the routed database, 1 h 23
   min and 1 h 14 min for the two routed repair rounds, 3 h 28 min for the kit
   update's ECO to GDS on 10 threads beside the frozen close (1 h 10 min on 4), and
-  about 35 min for the ECO's sign-off, own checks and views: about 9 h in all,
+  39 min for the ECO's sign-off, own checks and views: about 9 h in all,
   longer than a work period. Every detailed route of a repair covers the whole die
   in its first two passes (46 and 57 min at 14 threads in run p12's two repair
   rounds, 1 h 49 min at 10 threads in the ECO), however few nets it routes, which is the larger
@@ -186,7 +186,8 @@ command, the own checks and the views, logged in `build/signoff_frozen_close.log
 When both have ended it runs the ECO's own sign-off configuration
 (`signoff/kdtree_builder_eco.toml`), the kit update's own checks (`make kit-checks`),
 the project's own checks on the ECO database (`make own-checks-eco`) and its views
-(`make signoff-eco-close`). `make signoff-frozen` and `make signoff-eco` run the two
+(`make signoff-eco-close`). The close runs on `CLOSE_CORES` threads (4) and the ECO on the
+rest of `NUM_CORES`. `make signoff-frozen` and `make signoff-eco` run the two
 halves one after the other. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `make synth floorplan place cts route final`. Each saves its database under
