@@ -506,7 +506,7 @@ registers and the function, so the ECO views replace the frozen views one for
 one. Its timing views are made from its own sign-off parasitics at the new
 capacitance, and the chip should time against those once they are handed off.
 
-Release 1.0 is run p12's frozen database, which equals run p11's, and the ECO
+Release 1.0 is run p12's frozen database, whose sign-off figures equal run p11's, and the ECO
 database that ``make kit-eco`` built from it (run record "Run p12: the kit update's
 ECO on a make-built frozen database"). The ECO swapped 7,353 x1 inverters for
 ``INVx2`` one for one and added 163 buffers, and both databases gave SIGNOFF PASS.

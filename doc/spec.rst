@@ -1986,7 +1986,7 @@ clock pin, and its limit is 350 ps at SS. The ECO must therefore recover about
 34 ps of setup at SS, 9 ps of hold at FF and 79 slew pins, and must shorten the
 latest clock branch by 33 ps.
 
-The frozen database of record (runs p11 and p12, which are equal) has more margin.
+The frozen database of record (runs p11 and p12, with equal sign-off figures) has more margin.
 There ``make kit-margin`` reads setup at SS +25.6 ps with the installed rules and
 -3.6 ps with the updated ones, setup at FF +224.7 and +219.0 ps, hold at FF +8.0 and
 +7.7 ps, no pin over the slew limit with either, and the latest clock branch at SS

@@ -6,7 +6,7 @@ the whole design") in the same clone of commit 94c9675. The frozen database ther
 built by make at that commit from a clean clone: the route stage by ``make -k
 signoff``, the two routed repair rounds by ``make route-repair`` and ``make
 route-repair-round ROUND=2`` with ``ECO_HOLD_NETS=0`` (the default since commit
-4fdb348). It repeats run p11's frozen database and sign-off line for line. The steps
+4fdb348). Its sign-off gives run p11's 27 figures again. The steps
 below are the ones that ``make signoff`` runs after the routed repair, each started
 by its own make command, so the ECO database is built by make from the frozen one,
 but not in one make run.

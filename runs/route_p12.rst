@@ -81,7 +81,8 @@ NUM_CORES=10`` (run record "Run p12: the kit update's ECO on a make-built frozen
 database"). The database is therefore built by make at one commit from a clean clone,
 but not by one make run.
 
-The second round repeated run p11's second round line for line.
+The second round gave run p11's second-round figures again (78 nets routed, four
+passes, 114 other nets changed, setup +25.64 ps, hold +8.02 ps).
 
 =======================================  ==========================================
 step                                     result

@@ -27,5 +27,5 @@ p10,"stage by stage: synthesis to placement at bb29ffd, tree and routing at 7d97
 p10 round 2,"same clone and database: make route-repair-round ROUND=2 and make final at ba13efb, testbench of 2ca7f28, NUM_CORES=12","second repair round, final and whole sign-off in the run's clone (SIGNOFF PASS, 27 checks pass)",+47.2,0,+5.5 (shift FF),0,"0 router markers after the round, 0 judged DRC markers",7748
 p11,"clean clone of 0f85432, make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record","routed repair in two rounds, final, whole sign-off (SIGNOFF PASS, 27 checks) and own checks (all pass)",+25.6,0,+8.0 (func and shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7739
 p12,"clean clone of 94c9675 (held nets on by default), make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record","route stage as run p11; first routed repair round with held nets stopped in its ninth detailed-route pass at 74 markers; no sign-off",-,-,-,0,"74 router markers after 8 passes of the repair round",-
-p12 frozen,"same clone of 94c9675, ECO_HOLD_NETS=0: make route-repair (round 1) and make route-repair-round ROUND=2 NUM_CORES=14, then make signoff-frozen-close NUM_CORES=4 SIGNOFF_ARGS=--record","routed repair in two rounds, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views; repeats run p11 line for line",+25.6,0,+8.0 (func and shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7739
+p12 frozen,"same clone of 94c9675, ECO_HOLD_NETS=0: make route-repair (round 1) and make route-repair-round ROUND=2 NUM_CORES=14, then make signoff-frozen-close NUM_CORES=4 SIGNOFF_ARGS=--record","routed repair in two rounds, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views; the same sign-off figures as run p11",+25.6,0,+8.0 (func and shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7739
 p12 ECO,"same clone: make kit-eco NUM_CORES=10 beside the frozen close, make signoff-eco-close NUM_CORES=14 SIGNOFF_ARGS=--record","kit update ECO in one round, final, ECO sign-off at the new capacitance (SIGNOFF PASS, 28 checks), kit checks, own checks and views",+15.1,0,+4.8 (func and shift FF),"incremental, not reported","0 router markers after 8 passes, 0 judged DRC markers",7866

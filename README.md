@@ -23,7 +23,7 @@ in the run record "Run p11: make signoff from a clean checkout".
 
 The kit update's ECO database gives **SIGNOFF PASS kdtree_builder_eco: 28 passed**
 at the updated capacitance, with its own checks and views. Run p12, a clean clone of
-commit 94c9675, rebuilt run p11's frozen database and sign-off line for line, and
+commit 94c9675, rebuilt run p11's frozen database with the same 27 sign-off figures, and
 `make kit-eco` then built the ECO database from it (run records "Run p12: held nets
 in the routed repair of the whole design" and "Run p12: the kit update's ECO on a
 make-built frozen database"). **Release 1.0** is run p12's frozen and ECO databases
@@ -41,13 +41,13 @@ The frozen column is run p11, from commit 0f85432: its sign-off in the same make
 --record`) and the own checks that `make own-checks` ran after it, also in that make
 run (run record "Run p11: make signoff from a clean checkout"). The ECO column is
 run p12's kit update: `make kit-eco NUM_CORES=10` at commit 94c9675 on a copy of run
-p12's frozen database, which equals run p11's, then `make signoff-eco-close
+p12's frozen database, whose sign-off figures equal run p11's, then `make signoff-eco-close
 NUM_CORES=14 SIGNOFF_ARGS=--record` (`signoff run signoff/kdtree_builder_eco.toml -j
 14 -D frozen=. -D run_eco=eco --out build/signoff/kdtree_builder_eco --record`, `make
 kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run record
 "Run p12: the kit update's ECO on a make-built frozen database"). Run p10's ECO and runs p9 and p10's frozen figures are in their run records.
 
-| target | limit | run p11 frozen, clean `make signoff` (sign-off) | run p12 kit-update ECO from the equal frozen database, new capacitance (sign-off) | from |
+| target | limit | run p11 frozen, clean `make signoff` (sign-off) | run p12 kit-update ECO from its frozen database, new capacitance (sign-off) | from |
 |---|---|---|---|---|
 | sustained throughput (`FIGURE tile_cycles`) | at most 5,500 cycles per tile | 4,540 | 4,540 | sign-off bench |
 | placed standard cells | about 50,000 | 55,718 (50,897 synthesized); 2,303 hold buffers at the tree, 1,300 more and 704 repair buffers at global route; the two repair rounds added 7 clock leaf, 25 data leaf, 83 repair and 93 hold buffers | 55,881 (7,353 one-for-one swaps; 15 data leaf, 59 repair and 89 hold buffers added to the frozen 55,718) | sign-off; flow logs |
@@ -77,8 +77,8 @@ kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run rec
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (same RTL) | sign-off |
 | surviving mutants | proved or killed | the proofs' environment asserted in all 12 runs of the bound testbench; 16, 23 and 106 proved at module level (commit f8ff07e) | the same, 12 runs | `make mutant-proofs`; `make own-bound` |
 | hold begun in every reachable read phase | all 10 | `make own-bound` passes (12 runs) | `make own-bound` passes (12 runs) | `make own-bound` |
-| setup at SS after the kit update's capacitance | margin measured | +25.6 ps with the installed rules, -3.6 ps with the updated ones (`make kit-margin` on run p12's equal frozen database) | +15.1 ps after the ECO | `make kit-margin`; sign-off |
-| banned cells of the kit update | none in the ECO netlist | 7,353 found by the ECO's swap step in run p12's equal frozen database, every one an x1 inverter | none | `banned_cells.py` (`make kit-checks`) |
+| setup at SS after the kit update's capacitance | margin measured | +25.6 ps with the installed rules, -3.6 ps with the updated ones (`make kit-margin` on run p12's frozen database, whose sign-off figures equal run p11's) | +15.1 ps after the ECO | `make kit-margin`; sign-off |
+| banned cells of the kit update | none in the ECO netlist | 7,353 found by the ECO's swap step in run p12's frozen database, every one an x1 inverter | none | `banned_cells.py` (`make kit-checks`) |
 | changed instances besides one-for-one swaps | under 6% of the frozen instances | - | 169 (0.30% of 55,726): 163 added buffers and 6 cells of another flavour or size; sign-off goal 163 added and removed (at most 3,282) | `eco_count.py` (`make kit-checks`); sign-off goal |
 
 ## Closed and open
