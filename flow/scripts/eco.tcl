@@ -9,13 +9,9 @@ load_design 5_route.odb 5_route.sdc
 set eco_threads [ord::thread_count]
 set_thread_count 1
 
-# constraints and parasitics
-# The flow's constraints are read again, since the routed stage's copy predates the
-# hold repair at the chain ends. Timing is read on wires extracted from the routed
-# layout, at both corners with the platform's one set of rules.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
-set_propagated_clock [all_clocks]
+# cells and parasitics
+# Timing is read on wires extracted from the routed layout, at both corners with the
+# platform's one set of rules.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -78,9 +74,13 @@ proc pin_place {iterm} {
     return "[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Supply pins are left out: the rails of INVx2 are one site longer than those of INVx1,
+# and counting them sent the signal wires at every swapped cell to the router again,
+# 14,805 nets on run p12's kit update where only 2,794 swapped cells had moved.
 proc cell_place {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         lappend pins [pin_place $iterm]
     }
     return "[$inst getLocation] [$inst getOrient] [lsort $pins]"
@@ -111,6 +111,16 @@ proc net_shapes {} {
 remove_fillers
 estimate_parasitics -placement
 extract
+
+# constraints
+# The flow's constraints are read again, since the routed stage's copy predates the
+# hold repair at the chain ends. They are read on the extracted wires, because the port
+# delays take the register nearest the mean clock arrival as their reference when the
+# file is read. Read before extraction, run p12's second repair round took another
+# register and read setup 24 ps worse than its first round had read the same database.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
+set_propagated_clock [all_clocks]
 report_state "routed"
 
 # repair

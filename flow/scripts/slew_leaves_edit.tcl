@@ -8,8 +8,9 @@
 # 320 ps. Every input pin of a signal net whose slew (the worst over the loaded corners)
 # is over the target is listed. The pins over the target on one net are grouped by
 # distance, as for the clock leaves: a pin within 12 um of a group's first pin joins it.
-# Each group gets a buffer at its centre, fed from the net itself (LVT BUFx4f for up to
-# six pins, BUFx8 above), and legalization in eco.tcl places it on a free site. The net and
+# Each group gets a buffer at its centre, or halfway to the driver where the centre lies
+# further than 12 um from it, fed from the net itself (LVT BUFx4f for up to six pins,
+# BUFx8 above), and legalization in eco.tcl places it on a free site. The net and
 # the new one change pins, so eco.tcl routes both again, and the repair that follows
 # judges them on their estimates.
 
@@ -61,6 +62,22 @@ proc slew_leaves_location {iterms} {
     return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
+proc slew_leaves_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    return {}
+}
+
 set ::slew_leaves_index 0
 set ::slew_leaves_reach [expr {12 * [$::slew_leaves_block getDbUnitsPerMicron]}]
 dict for {net_name iterms} $::slew_leaves_pins {
@@ -96,7 +113,18 @@ dict for {net_name iterms} $::slew_leaves_pins {
             }
             lappend pins $pin
         }
+        # A group far from its driver gets its buffer halfway along, so that the wire is
+        # split. At the group itself the buffer's input took the slew of the group's own
+        # pin (run p12: slew_leaf_buffer_15 at a lone pin 85 um from a BUFx2 read 343 ps).
         lassign [slew_leaves_location $group] x y
+        set driver [slew_leaves_driver $net]
+        if {[llength $driver] == 2} {
+            lassign $driver dx dy
+            if {abs($x - $dx) + abs($y - $dy) > $::slew_leaves_reach} {
+                set x [expr {($x + $dx) / 2}]
+                set y [expr {($y + $dy) / 2}]
+            }
+        }
         set micron [$::slew_leaves_block getDbUnitsPerMicron]
         set sta_net [get_nets -quiet $net_name]
         if {$sta_net eq ""} {
