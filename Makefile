@@ -223,7 +223,10 @@ signoff-eco-close:
 	$(MAKE) --no-print-directory views-eco
 
 # the own checks on the ECO database, at the updated capacitance of its sign-off
+# The port-register check is left out. It reads the tree stage's database, which the
+# ECO copies unchanged from the frozen run, so it would repeat the frozen figure; the
+# ECO's port skew is the one that its sign-off reports.
 .PHONY: own-checks-eco
 own-checks-eco:
-	$(MAKE) --no-print-directory own-checks OWN=build/own_eco FLOW_RESULTS=$(ECO_RESULTS) \
-		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-bound own-xcheck own-scan own-slvt own-insertion own-idle \
+		OWN=build/own_eco FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
