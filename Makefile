@@ -183,6 +183,9 @@ SIGNOFF_ARGS ?=
 FROZEN_CLOSE_LOG = build/signoff_frozen_close.log
 CLOSE_CORES ?= 4
 ECO_CORES = $(shell cores=$$(( $(NUM_CORES) - $(CLOSE_CORES) )); [ $$cores -gt 0 ] || cores=1; echo $$cores)
+# After sign-off, the own checks and the views read its outputs side by side, as jobs
+# of two threads each.
+CLOSE_JOBS = $(shell jobs=$$(( $(NUM_CORES) / 2 )); [ $$jobs -gt 0 ] || jobs=1; echo $$jobs)
 
 signoff:
 	$(MAKE) --no-print-directory signoff-frozen-db
@@ -208,8 +211,7 @@ signoff-frozen-db:
 signoff-frozen-close:
 	$(MAKE) --no-print-directory final
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(if $(RUN),-D run=$(RUN)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory views-frozen
+	$(MAKE) --no-print-directory --output-sync=target -j $(CLOSE_JOBS) own-checks views-frozen
 
 signoff-eco:
 	$(MAKE) --no-print-directory kit-eco
@@ -218,9 +220,7 @@ signoff-eco:
 signoff-eco-close:
 	signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_CORES) \
 		-D frozen=$(if $(FROZEN_RUN),$(FROZEN_RUN),.) -D run_eco=$(ECO_RUN) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory kit-checks
-	$(MAKE) --no-print-directory own-checks-eco
-	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory --output-sync=target -j $(CLOSE_JOBS) kit-checks own-checks-eco views-eco
 
 # the own checks on the ECO database, at the updated capacitance of its sign-off
 # The port-register check is left out. It reads the tree stage's database, which the
