@@ -228,50 +228,18 @@ In run p2 the worst output path has 160.3 ps of setup slack at SS
 inside the block, and those of shift mode at the scan inputs are given under
 Scan.
 
-The timing views give these arcs at the block's pins. Setup and hold count from
-the ``core_clk`` or ``fabric_clk`` pin with the block's clock tree included, and
-each is the worst over the registers behind the port. Clock-to-output is given
-at the sign-off load.
+The table below gives the arcs at the block's pins in the ``func`` timing
+views of release 1.0's frozen database (run p12), and is generated from those
+views by ``make port-arcs``. Setup and hold count from the ``core_clk`` or
+``fabric_clk`` pin with the block's clock tree included, and each arc is the
+worst over the registers behind its port. Each setup or hold figure is the
+largest value in any rise or fall constraint table of the group's ports.
+Clock-to-output is interpolated at the sign-off load, and its range runs
+from the earliest to the latest rise or fall delay over the group's ports. The
+reset pins carry setup arcs only. The ``scan_out`` arcs are those of the last
+flop of each chain, which the ``func`` constraints do not time.
 
-.. list-table:: Port arcs of the timing views, run p2 (ps)
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - ports
-     - SS setup, hold
-     - FF setup, hold
-     - SS clock to output
-     - FF clock to output
-   * - ``pt_in_*``
-     - 68.7, 145.7
-     - -37.0, 140.9
-     -
-     -
-   * - ``pt_in_ready``
-     -
-     -
-     - 444.0 to 453.8
-     - 293.3 to 293.8
-   * - ``pt_out_ready``, ``node_out_ready``
-     - 99.3, 148.0
-     - 32.0, 134.1
-     -
-     -
-   * - ``pt_out_*``, ``node_out_*`` outputs
-     -
-     -
-     - 452.1 to 589.8
-     - 283.8 to 343.6
-   * - ``ahb_*`` inputs
-     - 396.7, 20.9
-     - 188.0, 25.6
-     -
-     -
-   * - ``ahb_*`` outputs, ``irq``
-     -
-     -
-     - 189.3 to 264.2
-     - 111.5 to 142.0
+.. include:: port_arcs.rst
 
 
 Streams
@@ -465,8 +433,9 @@ The models must be read with the following in mind:
   p2 the earliest arrival at an output is up to 20.1 ps before the model's at FF
   (34.2 ps with 5% OCV), at ``pt_out_valid``, so hold at the receivers must
   keep that margin.
-* The ``func`` models hold ``scan_en`` at 0 and carry no arc on the scan ports.
-  The ``shift`` models time the chains at the shift budgets.
+* The ``func`` models hold ``scan_en`` at 0. They carry no arc on ``scan_in`` or
+  ``scan_en``, and the ``scan_out`` arcs that they do carry are not timed in
+  ``func``. The ``shift`` models time the chains at the shift budgets.
 * The reset pins carry setup arcs from the block's 1 ns wire bound. They are
   asynchronous and are not timed against the clocks at the chip.
 * ``VDD`` and ``VSS`` appear in the Liberty as inputs without arcs.
@@ -540,7 +509,7 @@ Against the frozen views the ECO views differ as follows:
 
 Both databases were built by make at one commit, but not by one ``make signoff``
 run, which is longer than a work period on the machine that built them, so the
-design is not signed off in that sense. The port arc figures of the table in Port
-timing above are run p2's and have not been measured again on the release views.
+design is not signed off in that sense. The table in Port timing above is generated
+from the frozen views of this release.
 Run p10's ECO views (run record "Run p10: the second round of the routed repair and
 the kit update's ECO") are superseded.

@@ -77,3 +77,12 @@ views-build:
 			grep -E "^(views_check|  inputs|  outputs|FAIL|Error)" || exit 1; \
 	done; done
 	@echo "views: $(VIEWS_OUT) from $(VIEWS_RESULTS)"
+
+# port arc table of the integration notes
+RUN_NAME ?=
+
+.PHONY: port-arcs
+
+port-arcs:
+	@test -n "$(RUN_NAME)" || { echo "FAIL port_arcs: give RUN_NAME, the run whose database build/views/frozen was made from"; exit 1; }
+	python3 scripts/port_arcs.py build/views/frozen $(RUN_NAME) -o doc/port_arcs.rst
