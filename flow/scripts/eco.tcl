@@ -470,7 +470,8 @@ for {set attempt 1} {1} {incr attempt} {
         puts "eco: [dict size $held] nets held as special wiring"
     }
     set_thread_count $eco_threads
-    set failed [catch {detailed_route {*}$droute_args} message]
+    set droute_log ""
+    set failed [catch {tee -variable droute_log {detailed_route {*}$droute_args}} message]
     set_thread_count 1
     if {$hold} {
         set wired [release_nets $block $held]
@@ -479,13 +480,35 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     if {!$failed} break
+
+    # A pin without access point (DRT-1231) is named only in the router's log, not in
+    # the error that it raises. Its net and every net with an M1 or M2 wire within
+    # 300 nm of it are routed again in the next attempt. Run p13's kit update stopped
+    # so in the third pass, on a scan input whose net the router had not been handed.
     set neighbours {}
-    foreach word [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-        set iterm [$block findITerm $word]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set name [[$iterm getNet] getName]
-        if {![dict exists $touched $name]} {
-            lappend neighbours $name
+    set reach [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $droute_log] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: detailed route failed at pin $pin, which the database does not hold"
+        }
+        if {[$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]]} {
+            lappend neighbours [[$iterm getNet] getName]
+        }
+        set box [$iterm getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            foreach shape [wire_shapes [$net getWire] $decoder] {
+                lassign [shape_box $shape] sx0 sy0 sx1 sy1 level
+                if {$level <= 2 && $sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+                    lappend neighbours [$net getName]
+                    break
+                }
+            }
         }
     }
     if {$attempt > 3 || [llength $neighbours] == 0} {
