@@ -174,14 +174,16 @@ ci: model-test
 # repair has written its database, and closes the frozen database (final stage,
 # sign-off, own checks, views) beside it, with its output in
 # build/signoff_frozen_close.log. The two share the cores: the close gets CLOSE_CORES
-# and the ECO the rest, so that neither waits on the other for a thread. The ECO's own
-# sign-off waits for both. make signoff-frozen and make signoff-eco run the two halves
+# and the ECO the rest, so that neither waits on the other for a thread. In run p12
+# the close took 70 min on 4 threads and left them idle for two hours beside the ECO's
+# route, so it now gets 2. The close runs no router, which holds up to 28 GB. The
+# ECO's own sign-off waits for both. make signoff-frozen and make signoff-eco run the two halves
 # one after the other.
 .PHONY: signoff-frozen signoff-eco signoff-frozen-db signoff-frozen-close signoff-eco-close
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_ARGS ?=
 FROZEN_CLOSE_LOG = build/signoff_frozen_close.log
-CLOSE_CORES ?= 4
+CLOSE_CORES ?= 2
 ECO_CORES = $(shell cores=$$(( $(NUM_CORES) - $(CLOSE_CORES) )); [ $$cores -gt 0 ] || cores=1; echo $$cores)
 # After sign-off, the own checks and the views read its outputs side by side, as jobs
 # of two threads each.

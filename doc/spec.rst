@@ -1024,8 +1024,12 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    group takes the nearest other load of its net along.
 2. Data pins. Every data input over 300 ps (the target, against the 320 ps limit)
    on the extracted wires, at the worse of SS and FF, is listed. Listed pins on one
-   net within 12 um of each other get an LVT buffer at their centre (``BUFx4f``, or
-   ``BUFx8`` above six pins), fed from the net itself. The repair sizes a net on its
+   net within 12 um of each other get an LVT buffer (``BUFx4f``, or ``BUFx8`` above
+   six pins), fed from the net itself. The buffer stands at the group's centre, or
+   halfway to the driver where the centre lies more than 12 um from it, since at a
+   distant group the buffer's input takes the group's own slew (run p12: a lone pin
+   85 um from its ``BUFx2`` driver read 343 ps at its leaf buffer, the only miss that
+   called a second round). The repair sizes a net on its
    estimate, so without this it leaves alone a net whose routed wire is much worse
    than the estimate (on run p10, a ``BUFx16f`` net of 15 loads and 60 um between
    its pins was routed over 194 um with 164 vias, two thirds of it on M2 and M3).
@@ -1036,9 +1040,14 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    keep their master stay locked; only new and resized cells are legalized.
 4. Routing. A net is touched when it gains, loses or moves a pin or when one of its
    pin shapes changes; it loses its wires and gets new guides. So does a net whose
-   M1 or M2 wire lies on a pin of a new or moved cell. Every other net keeps its wires
+   M1 or M2 wire lies on a signal pin of a new or moved cell. A cell counts as moved
+   by its signal pins alone, because the rails of a swapped ``INVx2`` are one site
+   longer than those of ``INVx1`` while its signal pins lie where they were. Every other net keeps its wires
    and the router takes them as they are. The stage writes the nets that it routed
-   and, separately, any other net whose wires the router changed.
+   and, separately, any other net whose wires the router changed. A route that stops
+   at a pin without access point (DRT-1231) is started again, up to three times, with
+   that pin's net and every net with an M1 or M2 wire within 300 nm of it routed
+   again. The router names the pin only in its log, which the stage reads.
 
 With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its
@@ -1074,7 +1083,13 @@ buffers with ``insert_buffer``: once the estimate exists, an edit of the databas
 alone marks nets for a new estimate, and the repair then refuses to start
 (EST-0104). The timer runs on one thread and only the detailed route on all of
 them, since the kit update's ECO stopped once with signal 11 in the timer's
-threaded arrival search. The kit update's ECO (Kit update) is the same stage with
+threaded arrival search. The flow constraints are read once the first extraction is
+in, because the port delays take the register nearest the mean clock arrival as their
+reference when the file is read. Read on unextracted wires, they took another
+register (on run p12's route-stage database ``scatter.set0.counts[21][7]``, against
+``scatter.queues[2].queue.entries[4][54]`` on the extracted wires), and run p12's
+second round read setup 24 ps worse at its start than its first round had read the
+same database at its end. The kit update's ECO (Kit update) is the same stage with
 the swaps as its first edit.
 
 On run p10, which repeats run p9's database, the first round (before the data pin
@@ -1101,6 +1116,39 @@ buffers and routed 1,027 nets again (1 h 5 min of routing); one slew miss at the
 input of one of its own data leaf buffers called for a second round, which routed
 78 nets and read setup +25.64 ps, hold +8.02 ps and no miss. Sign-off of the result
 gave SIGNOFF PASS (run record "Run p11: make signoff from a clean checkout").
+
+Router passes
+-------------
+
+Every detailed route of this stage spends its first two passes on every tile of the
+die, however few nets it routes. With wires in place, the router's first three passes
+route only the nets without wires and take every other wire as fixed, and its second
+pass checks every tile again; from the third pass on it visits only the tiles that
+hold markers, all of them while markers lie everywhere. In run p12 the first two
+passes took 29 and 28 min at 14 threads in the second repair round (78 nets), and 51
+and 58 min at 10 threads in the kit update's ECO (21,094 nets).
+
+A profile of the first pass (``perf`` over 120 s at 4 threads, on run p12's
+route-stage database with 20 nets to route) put 97% of the time into setting up each
+tile: 51% into the spacing costs of the fixed shapes (cell pins and obstructions,
+the supply grid, the SRAMs) and 40% into those of the wires in place, a quarter of
+all the time in one spacing-table look-up (``frLayer::getMinSpacingValue``). The maze
+search and the design rule checker took under 3%. Pin access (2 min 29 s at 14
+threads) and track assignment (21 s) come before the passes. A pass therefore costs
+what the shapes on the die cost, about 6 to 8 processor hours here, and not what the
+routed nets cost.
+
+What can be cut is the number of these routes and the markers that the first pass
+leaves, since the third and later passes visit only tiles with markers: one repair
+round in place of two, and fewer nets handed to the router (the kit update's ECO with
+10,599 nets in place of 21,094 left 35,426 and 4,204 markers after its first two
+passes, against 41,292 and 5,493, in 6 h 41 min and 7 h 51 min of processor time
+against 8 h 6 min and 9 h 25 min, run p13). What cannot be cut is the first two
+passes themselves. The router has no option to limit them to a region, and held nets
+turn the kept wires into fixed shapes, which cost the same (run p12). The router's memory
+hardly follows its threads (22.8 GB a third of the way through the first pass at 5
+threads, 28.5 GB at most at 14), so two routes do not fit the machine's 47 GB side by
+side. Of two started together in run p13, one was stopped by the kernel for memory.
 
 Main sizes and margins
 ======================
