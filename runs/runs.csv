@@ -29,3 +29,7 @@ p11,"clean clone of 0f85432, make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record"
 p12,"clean clone of 94c9675 (held nets on by default), make -k signoff NUM_CORES=14 SIGNOFF_ARGS=--record","route stage as run p11; first routed repair round with held nets stopped in its ninth detailed-route pass at 74 markers; no sign-off",-,-,-,0,"74 router markers after 8 passes of the repair round",-
 p12 frozen,"same clone of 94c9675, ECO_HOLD_NETS=0: make route-repair (round 1) and make route-repair-round ROUND=2 NUM_CORES=14, then make signoff-frozen-close NUM_CORES=4 SIGNOFF_ARGS=--record","routed repair in two rounds, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views; the same sign-off figures as run p11",+25.6,0,+8.0 (func and shift FF),0,"0 router markers after the repair, 0 judged DRC markers",7739
 p12 ECO,"same clone: make kit-eco NUM_CORES=10 beside the frozen close, make signoff-eco-close NUM_CORES=14 SIGNOFF_ARGS=--record","kit update ECO in one round, final, ECO sign-off at the new capacitance (SIGNOFF PASS, 28 checks), kit checks, own checks and views",+15.1,0,+4.8 (func and shift FF),"incremental, not reported","0 router markers after 8 passes, 0 judged DRC markers",7866
+p13 repair,"clone of 1070a65 with run p12's route-stage database: make route-repair NUM_CORES=13, then make signoff-frozen-close NUM_CORES=4","one routed repair round (nothing left to repair), final, whole sign-off (SIGNOFF PASS, 28 checks)",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",-
+p13 ECO,"clone of 1070a65 with run p12's frozen database: make kit-eco NUM_CORES=14","kit update ECO with 10,599 nets to route; detailed route stopped in its third pass with DRT-1231",-,-,-,"incremental, not reported","35,426 and 4,204 router markers after the first two passes",-
+p13 place,"clone of 1070a65 with run p12's floorplan, PLACE_DENSITY 0.58 and layer adjustments M2 0.5, M3 0.4, M4 0.25, M5-M7 0.15 (uncommitted): make place cts route NUM_CORES=4","global route with its repair; the repair's incremental global route stopped with GRT-0183",-,-,-,0 (before the repair),not routed,-
+p13 census,"clone of 1070a65 with run p12's global-route database: ORFS do-5_2_route with -droute_end_iter 0 at 11 threads","first detailed-route pass only, markers sorted by place (drc_places.py)",-,-,-,0,"33,998 router markers after the first pass, as run p12",-

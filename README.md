@@ -91,7 +91,11 @@ check passes on it (the bound testbench, four-state reset check, scan shift on 8
 chains, SLVT share, insertion delay at SS, idle power, port-register skew). The kit
 update: the ECO database that make builds from the frozen one gives SIGNOFF PASS at
 the new capacitance with every own check and the kit checks passing (run p12), and
-the views of both databases are built; they are release 1.0.
+the views of both databases are built; they are release 1.0. The port-register check
+is not run on the ECO database, since it reads the tree stage's database, which the
+ECO copies from the frozen run; the ECO column's port skew is its sign-off figure.
+The port arc table of the integration notes is generated from release 1.0's frozen
+views (`make port-arcs`).
 The clock tree's designed top (specification, Clocking) brought the clock pins over
 60 ps from 90 to 9, the insertion delay from 375 ps to 332 ps and the port skew
 under its limit; the routed repair's leaf buffers took the last clock pins under
@@ -105,37 +109,36 @@ environment and observes a hold in every reachable read phase.
 Open:
 
 - One `make signoff` run: the design is not signed off in that sense. Run p12
-  built the frozen and the ECO databases by make at one commit (94c9675, with
-  `ECO_HOLD_NETS=0`, the default since), but by several make commands over two work
-  periods. Its step times at 14 threads: 2 h 29 min to the routed database, 1 h 23
-  min and 1 h 14 min for the two routed repair rounds, 3 h 28 min for the kit
-  update's ECO to GDS on 10 threads beside the frozen close (1 h 10 min on 4), and
-  39 min for the ECO's sign-off, own checks and views: about 9 h in all,
-  longer than a work period. Every detailed route of a repair covers the whole die
-  in its first two passes (46 and 57 min at 14 threads in run p12's two repair
-  rounds, 1 h 49 min at 10 threads in the ECO), however few nets it routes, which is the larger
-  part of that time. Held nets (`ECO_HOLD_NETS=1`, specification, Routed repair)
-  were meant to cut it, but run p12's first two passes took as long with them and
-  the router stalled at 74 markers against the held wires (run record "Run p12:
-  held nets in the routed repair of the whole design"), so they are off.
-- `make signoff` fixes the thread counts of the frozen close and the ECO when it
-  starts them (`CLOSE_CORES`, 4 by default, and the rest); on run p12 the close
-  ended at 05:14 and four cores then stood idle beside the ECO's route for about two
-  hours.
+  built the frozen and the ECO databases by make at one commit (94c9675), but by
+  several make commands over two work periods. Its step times at 14 threads: 2 h 29
+  min to the routed database, 1 h 23 min and 1 h 14 min for the two routed repair
+  rounds, 3 h 28 min for the kit update's ECO to GDS on 10 threads beside the frozen
+  close (1 h 10 min on 4), and 39 min for the ECO's sign-off, own checks and views:
+  about 9 h in all, longer than a work period. The trials of run p13 (run record
+  "Run p13: run-time trials for one make signoff") cut it at the causes that the logs
+  show, each judged at its own stage on run p12's databases. The routed repair now
+  closes the frozen database in one round (1 h 25 min at 13 threads, setup +28.69 ps
+  and no miss on its own reading, the same again in a new session), and the sign-off
+  of that database gave SIGNOFF PASS kdtree_builder with 28 checks (setup +28.7 ps
+  and hold +3.7 ps at the worst corners); the kit update's
+  ECO hands the router 10,599 nets in place of 21,094; the frozen close gets 2 threads
+  and the ECO the other 13, and each close runs its own checks and views side by side.
+  By the step times of runs p12 and p13 one `make signoff NUM_CORES=15` would still
+  take about 6 h 20 min, since every detailed route spends two passes on the whole die (5 to 8
+  processor hours each, specification, Router passes). That run has not been made,
+  and the ECO with fewer nets has not been built to the end: its trial stopped in the
+  router's third pass at a pin without access point (DRT-1231), which the stage now
+  retries, untried on the design.
+- A placement density of 0.58 with layer adjustments (run p13) spread the global
+  route over M4 to M6 but added 8% of wire and 23% of hold buffers, and its repair's
+  global route stopped (GRT-0183); the route stage is unchanged, and its first pass
+  leaves about 34,000 markers.
 - The ECO leaves 4.8 ps of hold at FF and 15.1 ps of setup at SS; the frozen
   database alone would miss setup at SS by 3.6 ps at the new capacitance (`make
   kit-margin`).
 - The routed repair's router changes wires of nets it was not handed to clear its
   markers (802 in run p11's first round and 114 in its second); the stage lists
   them. Held nets would stop that, but stall the router (run p12, above).
-- A round of the routed repair reads the database that the round before wrote
-  about 24 ps worse in setup than that round read it after routing (run p11: +14.93
-  ps, then -8.96 ps; run p10: +39.60 ps, then +13.11 ps, where sign-off read +37.4
-  ps). The worst path of p11's reading is a port path whose delay counts from a
-  register that the clock reaches 42 ps after the mean; the stage picks the port
-  delays' reference register before it reads any parasitics, the likely cause (run
-  record "Run p11: make signoff from a clean checkout"). A round can so repair
-  setup that sign-off does not miss.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
@@ -186,8 +189,13 @@ command, the own checks and the views, logged in `build/signoff_frozen_close.log
 When both have ended it runs the ECO's own sign-off configuration
 (`signoff/kdtree_builder_eco.toml`), the kit update's own checks (`make kit-checks`),
 the project's own checks on the ECO database (`make own-checks-eco`) and its views
-(`make signoff-eco-close`). The close runs on `CLOSE_CORES` threads (4) and the ECO on the
-rest of `NUM_CORES`. `make signoff-frozen` and `make signoff-eco` run the two
+(`make signoff-eco-close`). Each half's thread count is fixed when it starts: the
+close runs on `CLOSE_CORES` threads (2) and the ECO on the rest of `NUM_CORES`,
+because the ECO's route is the longer half (run p12's close took 70 min on 4 threads
+and then left them idle for two hours), and only one router runs at a time, since one
+holds up to 28 GB. After each sign-off the own checks and views run as parallel jobs
+of two threads. The release command is `make signoff NUM_CORES=15
+SIGNOFF_ARGS=--record` from a clean checkout. `make signoff-frozen` and `make signoff-eco` run the two
 halves one after the other. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `make synth floorplan place cts route final`. Each saves its database under
