@@ -1135,7 +1135,7 @@ the supply grid, the SRAMs) and 40% into those of the wires in place, a quarter 
 all the time in one spacing-table look-up (``frLayer::getMinSpacingValue``). The maze
 search and the design rule checker took under 3%. Pin access (2 min 29 s at 14
 threads) and track assignment (21 s) come before the passes. A pass therefore costs
-what the shapes on the die cost, about 6 to 8 processor hours here, and not what the
+what the shapes on the die cost, about 5 to 9 processor hours here, and not what the
 routed nets cost.
 
 What can be cut is the number of these routes and the markers that the first pass

@@ -26,7 +26,7 @@ maze search and design rule checker    2.6%        7.6%
 =====================================  ==========  ===========
 
 The passes that cover the whole die therefore cost what the shapes on the die cost
-(5 to 8 processor hours each here), however few nets they route. The router has no
+(5 to 9 processor hours each here), however few nets they route. The router has no
 option to limit them to a region, so the time can be cut only by routing fewer times
 and by leaving fewer markers after the first pass (specification, Router passes).
 

@@ -120,11 +120,11 @@ Open:
   closes the frozen database in one round (1 h 25 min at 13 threads, setup +28.69 ps
   and no miss on its own reading, the same again in a new session), and the sign-off
   of that database gave SIGNOFF PASS kdtree_builder with 28 checks (setup +28.7 ps
-  and hold +3.7 ps at the worst corners); the kit update's
-  ECO hands the router 10,599 nets in place of 21,094; the frozen close gets 2 threads
-  and the ECO the other 13, and each close runs its own checks and views side by side.
-  By the step times of runs p12 and p13 one `make signoff NUM_CORES=15` would still
-  take about 6 h 20 min, since every detailed route spends two passes on the whole die (5 to 8
+  and hold +3.7 ps at the worst corners); the kit update's ECO hands the router
+  10,599 nets in place of 21,094; the frozen close gets 2 threads and the ECO the
+  other 13, and each close runs its own checks and views side by side. By the step
+  times of runs p12 and p13 one `make signoff NUM_CORES=15` would still take about
+  6 h 20 min, since every detailed route spends two passes on the whole die (5 to 9
   processor hours each, specification, Router passes). That run has not been made,
   and the ECO with fewer nets has not been built to the end: its trial stopped in the
   router's third pass at a pin without access point (DRT-1231), which the stage now
@@ -137,8 +137,10 @@ Open:
   database alone would miss setup at SS by 3.6 ps at the new capacitance (`make
   kit-margin`).
 - The routed repair's router changes wires of nets it was not handed to clear its
-  markers (802 in run p11's first round and 114 in its second); the stage lists
-  them. Held nets would stop that, but stall the router (run p12, above).
+  markers (802 in run p11's first round and 114 in its second, 896 in run p13's one
+  round); the stage lists them. Held nets (`ECO_HOLD_NETS=1`) would stop that, but
+  they stalled the router at 74 markers in run p12 and did not shorten its first
+  passes, so they are off.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
