@@ -76,7 +76,11 @@ static IR drop, power at TT           1.84%, 60.3 mW             1.84%, 60.3 mW
 placed cells                          55,718                     55,704
 ====================================  =========================  =========================
 
-Hold at FF is 4.3 ps lower. The one round inserted 83 hold buffers where run p11's
+The own checks of the same close passed: the bound testbench (12 runs), the
+four-state check, scan shift on 8 chains (8,667 flops, 0 wrong), SLVT share 9.83%
+(5,477 of 55,704), insertion delay at SS 242.3 to 315.4 ps (mean 262.6 ps), idle
+power 9.9% and the port-register check, and the views were built and read back (the
+close ended at 14:08). Hold at FF is 4.3 ps lower. The one round inserted 83 hold buffers where run p11's
 two had inserted 93, and the stage's 8 ps hold margin holds on estimated wires only
 (+3.72 ps on the extracted ones).
 
