@@ -471,7 +471,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set_thread_count $eco_threads
     set droute_log ""
-    set failed [catch {tee -variable droute_log {detailed_route {*}$droute_args}} message]
+    set failed [catch {tee -variable droute_log [list detailed_route {*}$droute_args]} message]
     set_thread_count 1
     if {$hold} {
         set wired [release_nets $block $held]
