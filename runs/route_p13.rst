@@ -106,9 +106,10 @@ second pass                            9 h 25 min, 58 min  7 h 51 min, 35 min
 The route stopped in its third pass (11:27, 1 h 15 min into it) with DRT-1231, a pin
 without access point (``tile_ctrl.lfsr[12]$_DFF_P_/SI``) on a scan net that the stage
 had not handed to the router. The stage could not retry, since the router names the
-pin only in its log. Commit f77da8a reads the pin from the log and routes it again
-with its M1 and M2 neighbours (nine nets for that pin, read on run p12's ECO
-database), which was not run on the design in this work period. The ECO has not been
+pin only in its log. Commits f77da8a and b29e41e read the pin from the log and
+route it again with its M1 and M2 neighbours (nine nets for that pin, read on run
+p12's ECO database). The route under the log capture was tried on the platform's
+``gcd`` design; the retry itself was not run on the design in this work period. The ECO has not been
 built to the end with the change.
 
 Placement density and layer adjustments
@@ -175,7 +176,7 @@ Time of one make signoff
 From the step times of runs p12 and p13, with the frozen close beside the ECO:
 
 =============================  =========================  ================================
-step                           run p12                    with commits 1070a65 to a456b1a
+step                           run p12                    with the changes of run p13
 =============================  =========================  ================================
 to the routed database         2 h 29 min (14 thr)        the same (no change)
 routed repair                  1 h 23 min + 1 h 14 min    1 h 25 min (13 thr, p13)
