@@ -1124,7 +1124,7 @@ Every detailed route of this stage spends its first two passes on every tile of 
 die, however few nets it routes. With wires in place, the router's first three passes
 route only the nets without wires and take every other wire as fixed, and its second
 pass checks every tile again; from the third pass on it visits only the tiles that
-hold markers, all of them while markers lie everywhere. In run p12 the first two
+hold markers, which is every tile while markers lie everywhere. In run p12 the first two
 passes took 29 and 28 min at 14 threads in the second repair round (78 nets), and 51
 and 58 min at 10 threads in the kit update's ECO (21,094 nets).
 
