@@ -487,6 +487,7 @@ for {set attempt 1} {1} {incr attempt} {
     # so in the third pass, on a scan input whose net the router had not been handed.
     set neighbours {}
     set reach [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
+    set blocked {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $droute_log] {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -500,11 +501,18 @@ for {set attempt 1} {1} {incr attempt} {
         set y0 [expr {[$box yMin] - $reach}]
         set x1 [expr {[$box xMax] + $reach}]
         set y1 [expr {[$box yMax] + $reach}]
+        for {set x [expr {$x0 / 1000}]} {$x <= $x1 / 1000} {incr x} {
+            for {set y [expr {$y0 / 1000}]} {$y <= $y1 / 1000} {incr y} {
+                dict lappend blocked "$x $y" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    if {[dict size $blocked]} {
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
             foreach shape [wire_shapes [$net getWire] $decoder] {
                 lassign [shape_box $shape] sx0 sy0 sx1 sy1 level
-                if {$level <= 2 && $sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+                if {$level <= 2 && [over_cells $blocked $sx0 $sy0 $sx1 $sy1]} {
                     lappend neighbours [$net getName]
                     break
                 }
