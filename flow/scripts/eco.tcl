@@ -1,11 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# The database is loaded with no constraints, and the flow's constraints are read once,
+# after the first extraction (below). Read a second time over the routed stage's copy,
+# whose port delays name other reference registers, they left the timer an input delay
+# that it had deleted: its first report stopped with signal 11 in
+# sta::ArrivalVisitor::enqueueRefPinInputDelays (run p14's routed repair, and once on
+# run p10's kit update, whose later tries ran through).
+set eco_no_sdc 5_4_eco_load.sdc
+close [open $::env(RESULTS_DIR)/$eco_no_sdc w]
+load_design 5_route.odb $eco_no_sdc
 
 # threads
-# The timer runs on one thread and only the detailed route on all of them: make kit-eco
-# on run p10 stopped once with signal 11 in the timer's threaded arrival search
-# (sta::ArrivalVisitor::enqueueRefPinInputDelays) at its first report, and the same
-# steps on the same database ran through twice after.
+# The timer runs on one thread and only the detailed route on all of them. This was
+# first meant to stop the signal 11 of run p10 (above); run p14 met it again on one
+# thread, and a second try of the same steps on the same database ran through, so the
+# fault is intermittent and was put down to the constraints read twice.
 set eco_threads [ord::thread_count]
 set_thread_count 1
 
