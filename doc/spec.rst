@@ -1047,7 +1047,13 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    and, separately, any other net whose wires the router changed. A route that stops
    at a pin without access point (DRT-1231) is started again, up to three times, with
    that pin's net and every net with an M1 or M2 wire within 300 nm of it routed
-   again. The router names the pin only in its log, which the stage reads.
+   again. The router names the pin only in its log, which the stage reads. In run
+   p14's kit update the first route stopped so in its third pass, on the scan input
+   of a flop that had not moved, whose net the router had not been handed; the retry
+   routed the ECO again from its first pass (57 min lost), in the same session. That
+   second route carried the first one's 4,185 markers, which none of its passes
+   cleared and which its report lists, while sign-off's own check of the final layout
+   found no violation. The stage reads no marker count of its own.
 
 With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its
@@ -1082,10 +1088,15 @@ fillers are taken out before the first estimate, and both leaf edits insert thei
 buffers with ``insert_buffer``: once the estimate exists, an edit of the database
 alone marks nets for a new estimate, and the repair then refuses to start
 (EST-0104). The timer runs on one thread and only the detailed route on all of
-them, since the kit update's ECO stopped once with signal 11 in the timer's
-threaded arrival search. The flow constraints are read once the first extraction is
-in, because the port delays take the register nearest the mean clock arrival as their
-reference when the file is read. Read on unextracted wires, they took another
+them. The database is loaded with no constraints, and the flow constraints are read
+once, after the first extraction. Read a second time over the routed stage's copy,
+whose port delays name other reference registers, they stopped the stage's first
+timing report with signal 11 in ``sta::ArrivalVisitor::enqueueRefPinInputDelays``:
+once on run p10's kit update, with the timer then on several threads, which ran
+through when tried again, and on one thread in run p14's first repair round (run record "Run p14: make signoff from a clean
+checkout, stopped in the routed repair and resumed"). The constraints wait for the
+first extraction because the port delays take the register nearest the mean clock
+arrival as their reference when the file is read. Read on unextracted wires, they took another
 register (on run p12's route-stage database ``scatter.set0.counts[21][7]``, against
 ``scatter.queues[2].queue.entries[4][54]`` on the extracted wires), and run p12's
 second round read setup 24 ps worse at its start than its first round had read the

@@ -33,3 +33,5 @@ p13 repair,"clone of 1070a65 with run p12's route-stage database: make route-rep
 p13 ECO,"clone of 1070a65 with run p12's frozen database: make kit-eco NUM_CORES=14","kit update ECO with 10,599 nets to route; detailed route stopped in its third pass with DRT-1231",-,-,-,"incremental, not reported","35,426 and 4,204 router markers after the first two passes",-
 p13 place,"clone of 1070a65 with run p12's floorplan, PLACE_DENSITY 0.58 and layer adjustments M2 0.5, M3 0.4, M4 0.25, M5-M7 0.15 (uncommitted): make place cts route NUM_CORES=4","global route with its repair; the repair's incremental global route stopped with GRT-0183",-,-,-,0 (before the repair),not routed,-
 p13 census,"clone of 1070a65 with run p12's global-route database: ORFS do-5_2_route with -droute_end_iter 0 at 11 threads","first detailed-route pass only, markers sorted by place (drc_places.py)",-,-,-,0,"33,998 router markers after the first pass, as run p12",-
+p14 frozen,"clean clone of 9addda2, make signoff NUM_CORES=15 SIGNOFF_ARGS=--record, stopped in the first repair round (signal 11); resumed at 548fa4e in the same clone: make route-repair NUM_CORES=15, make signoff-frozen-close NUM_CORES=2","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",7738
+p14 ECO,"same clone at 548fa4e: make kit-eco NUM_CORES=13 beside the frozen close, make signoff-eco-close NUM_CORES=15 SIGNOFF_ARGS=--record","kit update ECO in one round (DRT-1231 in the third pass, retried), final, ECO sign-off (SIGNOFF PASS, 28 checks), kit checks, own checks and views",+19.7,0,+5.3 (func and shift FF),"incremental, not reported","router report 4,185 markers carried over from the stopped route; sign-off 0 routing violations, 0 judged DRC markers",7865

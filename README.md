@@ -30,7 +30,18 @@ make-built frozen database"). **Release 1.0** is run p12's frozen and ECO databa
 and their views. The design is not signed off by one
 `make signoff` run: run p12 built both databases by make at one commit, but in
 several make commands over two work periods, because the whole of `make signoff`
-takes about 9 hours on this machine (run p12's step times), longer than a work period.
+took about 9 hours on this machine by run p12's step times, longer than a work period.
+
+Run p14 (run record "Run p14: make signoff from a clean checkout, stopped in the
+routed repair and resumed") built and signed off both databases in one work period:
+`make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` from a clean clone of commit 9addda2
+reached the routed database in 2 h 0 min and stopped 2 min into the routed repair
+(signal 11 in the timer, mended in commit 548fa4e); the rest of the recipe then ran
+by hand at 548fa4e in the same clone. It gave **SIGNOFF PASS kdtree_builder: 27
+passed** and **SIGNOFF PASS kdtree_builder_eco: 28 passed**, with the kit checks,
+every own check and the views of both databases passing. Its steps took 5 h 38 min
+in all, but it is two make commands, not one `make signoff`, so **release 1.1 is not
+declared** and release 1.0 stays the release.
 
 ![layout of run p11 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p11.png)
 
@@ -108,7 +119,19 @@ environment and observes a hold in every reachable read phase.
 
 Open:
 
-- One `make signoff` run: the design is not signed off in that sense. Run p12
+- One `make signoff` run: the design is not signed off in that sense, and release
+  1.1 is not declared. Run p14 built and signed off both databases in one work
+  period, but it stopped at signal 11 in its first routed repair round and was
+  resumed after the mend (commit 548fa4e), so it is two make commands. Its steps
+  took 5 h 37 min 48 s on 15 cores with nothing else running (to the routed database
+  2 h 0 min 35 s, routed repair 51 min 25 s, kit update's ECO 2 h 29 min 18 s on 13
+  threads beside the frozen close's 57 min on 2, ECO close 16 min 10 s), under the
+  6 h target by the sum of its steps; one run without a stop has not been made. The
+  ECO's route stopped once at a pin without access point (DRT-1231, the pin of run
+  p13's trial) and the stage's retry routed the whole ECO again, which cost 57 min.
+  The retry's second route runs in the same session and carried the first route's
+  4,185 markers, which its later passes could not clear; sign-off's own check of the
+  layout found 0 violations, but the stage itself reads no marker count. Run p12
   built the frozen and the ECO databases by make at one commit (94c9675), but by
   several make commands over two work periods. Its step times at 14 threads: 2 h 29
   min to the routed database, 1 h 23 min and 1 h 14 min for the two routed repair
@@ -116,29 +139,21 @@ Open:
   close (1 h 10 min on 4), and 39 min for the ECO's sign-off, own checks and views:
   about 9 h in all, longer than a work period. The trials of run p13 (run record
   "Run p13: run-time trials for one make signoff") cut it at the causes that the logs
-  show, each judged at its own stage on run p12's databases. The routed repair now
-  closes the frozen database in one round (1 h 25 min at 13 threads, setup +28.69 ps
-  and no miss on its own reading, the same again in a new session), and the sign-off
-  of that database gave SIGNOFF PASS kdtree_builder with 28 checks (setup +28.7 ps
-  and hold +3.7 ps at the worst corners); the kit update's ECO hands the router
-  10,599 nets in place of 21,094; the frozen close gets 2 threads and the ECO the
-  other 13, and each close runs its own checks and views side by side. By the step
-  times of runs p12 and p13 one `make signoff NUM_CORES=15` would still take about
-  6 h 20 min, since every detailed route spends two passes on the whole die (5 to 9
-  processor hours each, specification, Router passes). That run has not been made,
-  and the ECO with fewer nets has not been built to the end: its trial stopped in the
-  router's third pass at a pin without access point (DRT-1231), which the stage now
-  retries, untried on the design.
+  show: the routed repair closes the frozen database in one round, the kit update's
+  ECO hands the router about 10,600 nets in place of 21,094, the frozen close gets 2
+  threads and the ECO the other 13. From step times taken beside other work they
+  projected about 6 h 20 min; run p14 measured the steps alone.
 - A placement density of 0.58 with layer adjustments (run p13) spread the global
   route over M4 to M6 but added 8% of wire and 23% of hold buffers, and its repair's
   global route stopped (GRT-0183); the route stage is unchanged, and its first pass
   leaves about 34,000 markers.
-- The ECO leaves 4.8 ps of hold at FF and 15.1 ps of setup at SS; the frozen
+- Release 1.0's ECO leaves 4.8 ps of hold at FF and 15.1 ps of setup at SS (run
+  p14's ECO: 5.3 ps and 19.7 ps); the frozen
   database alone would miss setup at SS by 3.6 ps at the new capacitance (`make
   kit-margin`).
 - The routed repair's router changes wires of nets it was not handed to clear its
   markers (802 in run p11's first round and 114 in its second, 896 in run p13's one
-  round); the stage lists them. Held nets (`ECO_HOLD_NETS=1`) would stop that, but
+  round, 896 and 1,268 in run p14's repair round and ECO); the stage lists them. Held nets (`ECO_HOLD_NETS=1`) would stop that, but
   they stalled the router at 74 markers in run p12 and did not shorten its first
   passes, so they are off.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
@@ -195,8 +210,9 @@ the project's own checks on the ECO database (`make own-checks-eco`) and its vie
 close runs on `CLOSE_CORES` threads (2) and the ECO on the rest of `NUM_CORES`,
 because the ECO's route is the longer half (run p12's close took 70 min on 4 threads
 and then left them idle for two hours), and only one router runs at a time, since one
-holds up to 28 GB. After each sign-off the own checks and views run as parallel jobs
-of two threads. The release command is `make signoff NUM_CORES=15
+holds up to 28 GB. After each sign-off the own checks and views run as parallel make
+jobs, `NUM_CORES`/2 of them: one in the frozen close on 2 threads, where they run one
+after the other, and seven in the ECO's close. The release command is `make signoff NUM_CORES=15
 SIGNOFF_ARGS=--record` from a clean checkout. `make signoff-frozen` and `make signoff-eco` run the two
 halves one after the other. `SIGNOFF_ARGS=--record`
 records the figures in `runs/signoff.csv`. The stages can be run one by one with
