@@ -1089,14 +1089,17 @@ buffers with ``insert_buffer``: once the estimate exists, an edit of the databas
 alone marks nets for a new estimate, and the repair then refuses to start
 (EST-0104). The timer runs on one thread and only the detailed route on all of
 them. The database is loaded with no constraints, and the flow constraints are read
-once, after the first extraction. Read a second time over the routed stage's copy,
-whose port delays name other reference registers, they stopped the stage's first
-timing report with signal 11 in ``sta::ArrivalVisitor::enqueueRefPinInputDelays``:
-once on run p10's kit update, with the timer then on several threads, which ran
-through when tried again, and on one thread in run p14's first repair round (run record "Run p14: make signoff from a clean
-checkout, stopped in the routed repair and resumed"). The constraints wait for the
-first extraction because the port delays take the register nearest the mean clock
-arrival as their reference when the file is read. Read on unextracted wires, they took another
+once, after the first extraction. With them read a second time over the routed
+stage's copy, whose port delays name other reference registers, the stage's first
+timing report stopped with signal 11 in
+``sta::ArrivalVisitor::enqueueRefPinInputDelays``: once on run p10's kit update, with
+the timer then on several threads, which ran through when tried again, and on one
+thread in run p14's first repair round (run record "Run p14: make signoff from a
+clean checkout, stopped in the routed repair and resumed"). The fault is
+intermittent and its cause is inferred, not read from the timer's source. The
+constraints wait for the first extraction because the port delays take the register
+nearest the mean clock arrival as their reference when the file is read. Read on
+unextracted wires, they took another
 register (on run p12's route-stage database ``scatter.set0.counts[21][7]``, against
 ``scatter.queues[2].queue.entries[4][54]`` on the extracted wires), and run p12's
 second round read setup 24 ps worse at its start than its first round had read the

@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The database is loaded with no constraints, and the flow's constraints are read once,
-# after the first extraction (below). Read a second time over the routed stage's copy,
-# whose port delays name other reference registers, they left the timer an input delay
-# that it had deleted: its first report stopped with signal 11 in
-# sta::ArrivalVisitor::enqueueRefPinInputDelays (run p14's routed repair, and once on
-# run p10's kit update, whose later tries ran through).
+# after the first extraction (below). With them read a second time over the routed
+# stage's copy, whose port delays name other reference registers, the first report
+# stopped with signal 11 in sta::ArrivalVisitor::enqueueRefPinInputDelays (run p14's
+# routed repair, and once on run p10's kit update, whose later tries ran through). The
+# cause is put down to port delays whose reference register changed; the timer's
+# source was not read to confirm it.
 set eco_no_sdc 5_4_eco_load.sdc
 close [open $::env(RESULTS_DIR)/$eco_no_sdc w]
 load_design 5_route.odb $eco_no_sdc
