@@ -12,10 +12,8 @@ close [open $::env(RESULTS_DIR)/$eco_no_sdc w]
 load_design 5_route.odb $eco_no_sdc
 
 # threads
-# The timer runs on one thread and only the detailed route on all of them. This was
-# first meant to stop the signal 11 of run p10 (above); run p14 met it again on one
-# thread, and a second try of the same steps on the same database ran through, so the
-# fault is intermittent and was put down to the constraints read twice.
+# The timer runs on one thread and only the detailed route on all of them. One thread
+# did not stop the signal 11 above (run p14 met it so).
 set eco_threads [ord::thread_count]
 set_thread_count 1
 
@@ -123,8 +121,8 @@ estimate_parasitics -placement
 extract
 
 # constraints
-# The flow's constraints are read again, since the routed stage's copy predates the
-# hold repair at the chain ends. They are read on the extracted wires, because the port
+# The flow's constraints are read here, once, and not the routed stage's copy, which
+# predates the hold repair at the chain ends. They are read on the extracted wires, because the port
 # delays take the register nearest the mean clock arrival as their reference when the
 # file is read. Read before extraction, run p12's second repair round took another
 # register and read setup 24 ps worse than its first round had read the same database.
