@@ -35,3 +35,5 @@ p13 place,"clone of 1070a65 with run p12's floorplan, PLACE_DENSITY 0.58 and lay
 p13 census,"clone of 1070a65 with run p12's global-route database: ORFS do-5_2_route with -droute_end_iter 0 at 11 threads","first detailed-route pass only, markers sorted by place (drc_places.py)",-,-,-,0,"33,998 router markers after the first pass, as run p12",-
 p14 frozen,"clean clone of 9addda2, make signoff NUM_CORES=15 SIGNOFF_ARGS=--record, stopped in the first repair round (signal 11); resumed at 548fa4e in the same clone: make route-repair NUM_CORES=15, make signoff-frozen-close NUM_CORES=2","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",7738
 p14 ECO,"same clone at 548fa4e: make kit-eco NUM_CORES=13 beside the frozen close, make signoff-eco-close NUM_CORES=15 SIGNOFF_ARGS=--record","kit update ECO in one round (DRT-1231 in the third pass, retried), final, ECO sign-off (SIGNOFF PASS, 28 checks), kit checks, own checks and views",+19.7,0,+5.3 (func and shift FF),"incremental, not reported","router report 4,185 markers carried over from the stopped route; sign-off 0 routing violations, 0 judged DRC markers",7865
+p15 frozen,"clean clone of d8556b8, make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",7738
+p15 ECO,"same make signoff run, kit update ECO on 13 threads beside the frozen close","kit update ECO: DRT-1231 in the third pass of the first route, ended in the retry's route by a machine shutdown",-,-,-,"incremental, not reported","35,957 and 4,532 router markers after the first two passes",-

@@ -41,7 +41,11 @@ by hand at 548fa4e in the same clone. It gave **SIGNOFF PASS kdtree_builder: 27
 passed** and **SIGNOFF PASS kdtree_builder_eco: 28 passed**, with the kit checks,
 every own check and the views of both databases passing. Its steps took 5 h 38 min
 in all, but it is two make commands, not one `make signoff`, so **release 1.1 is not
-declared** and release 1.0 stays the release.
+declared** and release 1.0 stays the release. Run p15 (run record "Run p15: make
+signoff from a clean checkout, stopped by a machine shutdown in the ECO"), one clean
+`make signoff` at commit d8556b8, signed off the frozen database in the same make run
+with run p14's figures and was then ended in the kit update's ECO by a shutdown of the
+machine.
 
 ![layout of run p11 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p11.png)
 
@@ -142,7 +146,11 @@ Open:
   show: the routed repair closes the frozen database in one round, the kit update's
   ECO hands the router about 10,600 nets in place of 21,094, the frozen close gets 2
   threads and the ECO the other 13. From step times taken beside other work they
-  projected about 6 h 20 min; run p14 measured the steps alone.
+  projected about 6 h 20 min; run p14 measured the steps alone. Run p15, at commit
+  d8556b8 with nothing else running, took 9 to 31% longer than run p14 in the long
+  steps for the same markers and figures, a pace at which the whole run would take
+  about 6 h 45 min; a machine shutdown ended it in the ECO's retry route, after its
+  frozen half had signed off.
 - A placement density of 0.58 with layer adjustments (run p13) spread the global
   route over M4 to M6 but added 8% of wire and 23% of hold buffers, and its repair's
   global route stopped (GRT-0183); the route stage is unchanged, and its first pass
