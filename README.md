@@ -45,7 +45,13 @@ declared** and release 1.0 stays the release. Run p15 (run record "Run p15: make
 signoff from a clean checkout, stopped by a machine shutdown in the ECO"), one clean
 `make signoff` at commit d8556b8, signed off the frozen database in the same make run
 with run p14's figures and was then ended in the kit update's ECO by a shutdown of the
-machine.
+machine. Run p16 (run record "Run p16: make signoff from a clean checkout on a slower
+machine, and a trial of the ECO's access check"), the same command at d8556b8 on a
+newly provided machine, built the same frozen database and signed it off in the same
+make run (**SIGNOFF PASS kdtree_builder: 27 passed**, figures equal to run p14's, own
+checks and views passing), but that machine did the work 1.3 to 1.45 times as slowly
+as run p14's, so its ECO half was stopped at the start and its cores went to a trial
+of the ECO's route.
 
 ![layout of run p11 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p11.png)
 
@@ -150,7 +156,20 @@ Open:
   d8556b8 with nothing else running, took 9 to 31% longer than run p14 in the long
   steps for the same markers and figures, a pace at which the whole run would take
   about 6 h 45 min; a machine shutdown ended it in the ECO's retry route, after its
-  frozen half had signed off.
+  frozen half had signed off. Run p16, at the same commit on a newly provided machine,
+  reached the routed repair's result in 3 h 52 min (run p14: 2 h 52 min) with the
+  same markers and figures and signed off the frozen half; the whole run would have
+  taken about 7 h 30 min to 7 h 50 min there, so its ECO half was stopped. Whether
+  the 6 h target is met thus depends on the machine's pace, and the largest cut left
+  is the ECO's DRT-1231 retry.
+- The ECO's DRT-1231 stop has a cause read from run p16's database: the kept wire of
+  `net10348` ends on the M2 shape of `tile_ctrl.lfsr[12]$_DFF_P_/SI` 93 nm from the
+  pin's preferred access point, on a line of the global-route grid where a tile of
+  the third pass begins, and the router finds no access point of the pin in that
+  tile. A trial of a change that routes such nets again ahead of the ECO's route
+  (383 nets, and 3 whose pin's access point changed) passed the point of the third
+  pass where runs p13, p14 and p15 had stopped; the change is not yet in the flow
+  and no ECO database has been signed off with it.
 - A placement density of 0.58 with layer adjustments (run p13) spread the global
   route over M4 to M6 but added 8% of wire and 23% of hold buffers, and its repair's
   global route stopped (GRT-0183); the route stage is unchanged, and its first pass
