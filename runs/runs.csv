@@ -37,3 +37,5 @@ p14 frozen,"clean clone of 9addda2, make signoff NUM_CORES=15 SIGNOFF_ARGS=--rec
 p14 ECO,"same clone at 548fa4e: make kit-eco NUM_CORES=13 beside the frozen close, make signoff-eco-close NUM_CORES=15 SIGNOFF_ARGS=--record","kit update ECO in one round (DRT-1231 in the third pass, retried), final, ECO sign-off (SIGNOFF PASS, 28 checks), kit checks, own checks and views",+19.7,0,+5.3 (func and shift FF),"incremental, not reported","router report 4,185 markers carried over from the stopped route; sign-off 0 routing violations, 0 judged DRC markers",7865
 p15 frozen,"clean clone of d8556b8, make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",7738
 p15 ECO,"same make signoff run, kit update ECO on 13 threads beside the frozen close","kit update ECO: DRT-1231 in the third pass of the first route, ended in the retry's route by a machine shutdown",-,-,-,"incremental, not reported","35,957 and 4,532 router markers after the first two passes",-
+p16 frozen,"clean clone of d8556b8 on a newly provided, slower machine: make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views; ECO half stopped at its start",+28.7,0,+3.7 (func and shift FF),0,"0 router markers after 7 passes of the round, 0 judged DRC markers",7738
+x1 ECO trial,"scratch clone of d8556b8 with the access check ahead of the ECO's route: make kit-eco NUM_CORES=13 on a copy of run p16's repaired database","kit update ECO with 386 more nets for their access; third pass past the DRT-1231 point of runs p13 to p15",-,-,-,"incremental, not reported","36,497 and 4,519 router markers after the first two passes",-
