@@ -1044,7 +1044,25 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    by its signal pins alone, because the rails of a swapped ``INVx2`` are one site
    longer than those of ``INVx1`` while its signal pins lie where they were. Every other net keeps its wires
    and the router takes them as they are. The stage writes the nets that it routed
-   and, separately, any other net whose wires the router changed. A route that stops
+   and, separately, any other net whose wires the router changed. Ahead of the
+   route the stage works out every pin's access points (``pin_access``) and routes
+   again each kept net that ends on a pin whose one preferred access point is on the
+   second routing level and lies across a line of the global-route grid from that
+   end, and each kept net with a pin whose preferred access point changed. In its
+   later passes the router takes up a kept net in each tile where the net's wire ends
+   on a pin, and finds only that pin's access points in the same tile; tiles begin on
+   grid lines. In runs p13 to p15 the kit update's first route stopped so in its
+   third pass on the scan input of ``tile_ctrl.lfsr[12]``, whose kept wire ends on the
+   pin's M2 shape at x = 45.030 um, a grid line, 93 nm from the pin's preferred access
+   point (run p16's repaired database). On a copy of that database the check routed
+   383 such nets and 3 with a changed access point again (1 min 51 s on 13 threads),
+   and the kit update's route then ran through without a stop, to 0 markers in 7
+   passes and 1 h 51 min 54 s on 13 threads on that slower machine (trial x1 of the
+   run record "Run p16: make signoff from a clean checkout on a slower machine, and
+   a trial of the ECO's access check"). A pin of the first routing level has access
+   points along its whole M1 bar and is not checked, since the database exposes only
+   the preferred one: of 203,424 signal pins, 129,148 are joined elsewhere than at
+   it. A route that stops
    at a pin without access point (DRT-1231) is started again, up to three times, with
    that pin's net and every net with an M1 or M2 wire within 300 nm of it routed
    again. The router names the pin only in its log, which the stage reads. In run
@@ -1053,7 +1071,8 @@ round keeps its log and reports under ``repair_round_N`` in the run's folder.
    routed the ECO again from its first pass (57 min lost), in the same session. That
    second route carried the first one's 4,185 markers, which none of its passes
    cleared and which its report lists, while sign-off's own check of the final layout
-   found no violation. The stage reads no marker count of its own.
+   found no violation. The stage reads no marker count of its own. The retry stays as
+   a fallback for a stop that the check above does not foresee.
 
 With ``ECO_HOLD_NETS=1`` (off by default), every net that keeps its wires and has no
 non-default rule is handed to the router as special wiring: its wire is detached, its

@@ -380,6 +380,112 @@ proc wire_data {net} {
     }
     return $data
 }
+
+# pins joined away from their access
+# The router works out every pin's access points at the start of each detailed route,
+# and in its later passes it takes up a kept net in each tile where the net's wire ends
+# on a pin of it. If none of that pin's access points lies in the same tile, it stops
+# (DRT-1231). Runs p13 to p15 stopped so in the third pass of the kit update's ECO, on
+# the scan input (SI) of tile_ctrl.lfsr[12]: that pin's access is on M2, at x = 44.937
+# um, while the kept wire of its net ends on the pin's M2 shape at x = 45.030 um, on a
+# line of the global-route grid, where a tile of the third pass begins (run p16's
+# repaired database). A pin whose preferred access point is on the second routing
+# level has only its short M2 shape and few access points. So, once the access points
+# are worked out here, each kept net that ends on such a pin on the far side of a
+# grid line from that pin's preferred access point loses its wires and is routed
+# again, as does a kept net with a pin whose preferred access point changed.
+proc pref_points {iterm} {
+    set points {}
+    foreach ap [$iterm getPrefAccessPoints] {
+        lappend points [list {*}[$ap getPoint] [[$ap getLayer] getRoutingLevel]]
+    }
+    return $points
+}
+proc wire_ends {wire decoder} {
+    set ends {}
+    $decoder begin $wire
+    set level 0
+    set point {}
+    while {[set op [$decoder next]] != 12} {
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set level [[$decoder getLayer] getRoutingLevel]
+                set point {}
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                lappend ends [list {*}$point $level]
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                set bottom [[$via getBottomLayer] getRoutingLevel]
+                set top [[$via getTopLayer] getRoutingLevel]
+                lappend ends [list {*}$point $bottom]
+                set level [expr {$level == $top ? $bottom : $top}]
+            }
+        }
+    }
+    return $ends
+}
+proc grid_between {lines a b} {
+    set lo [expr {min($a, $b)}]
+    set hi [expr {max($a, $b)}]
+    set i [lsearch -sorted -integer -bisect $lines $lo]
+    if {$i >= 0 && [lindex $lines $i] == $lo} {
+        return 1
+    }
+    set next [lindex $lines [expr {$i + 1}]]
+    return [expr {$next ne "" && $next <= $hi}]
+}
+set prefs {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+        || [dict exists $touched [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        dict set prefs $iterm [pref_points $iterm]
+    }
+}
+set_thread_count $eco_threads
+pin_access
+set_thread_count 1
+set gcell_grid [$block getGCellGrid]
+set grid_x [lsort -integer -unique [$gcell_grid getGridX]]
+set grid_y [lsort -integer -unique [$gcell_grid getGridY]]
+set access_nets {}
+dict for {iterm points} $prefs {
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {[dict exists $access_nets $name]} continue
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set now [pref_points $iterm]
+    if {$now ne $points} {
+        dict set access_nets $name "$pin access point changed"
+        continue
+    }
+    if {[llength $now] != 1 || [lindex $now 0 2] != 2} continue
+    lassign [$inst getLocation] x0 y0
+    lassign [lindex $now 0] ax ay
+    set ax [expr {$ax + $x0}]
+    set ay [expr {$ay + $y0}]
+    set box [$iterm getBBox]
+    foreach end [wire_ends [$net getWire] $decoder] {
+        lassign $end x y level
+        if {$level > 2 || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        if {($x != $ax || $y != $ay) && ([grid_between $grid_x $x $ax] || [grid_between $grid_y $y $ay])} {
+            dict set access_nets $name "$pin ends at $x $y, access point at $ax $ay"
+            break
+        }
+    }
+}
+set stream [open $::env(REPORTS_DIR)/5_4_eco_access_nets.txt w]
+dict for {name why} $access_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    dict set touched $name 1
+    puts $stream "$name $why"
+}
+close $stream
+puts "eco: [dict size $access_nets] more nets that end on a pin away from its access routed again"
 set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
