@@ -113,8 +113,27 @@ point, 383 across a grid line, ``net10348`` among them). The first pass went to
 The second pass went to 4,519 markers in 35 min 51 s (run p14: 4,532 in 25 min 0 s).
 The third pass passed the point where runs p13, p14 and p15 had stopped (at 30% of
 its tiles, 09:04:20) without a DRT-1231 stop, with 3,550 markers at 60% (09:11:13).
-The route was still running when this section was written; the next section gives
-its end.
+The route then ran through without a stop: 36,497 / 4,519 / 2,664 / 150 / 1 / 1 / 0
+markers in seven passes, 1 h 51 min 54 s at 13 threads (22 h 41 min of processor
+time, 28.1 GB at its peak), 11,002 nets routed and 1,321 other nets changed by the
+router. The stage then read setup +17.74 ps, hold +5.24 ps and no slew or capacitance
+miss, so one round closed it, and ``make final RUN=eco`` streamed the GDS by 09:49:56.
+The trial's ECO took 2 h 8 min 32 s from its start, against run p14's 2 h 29 min 18 s
+on a machine 1.3 to 1.45 times as fast, so the check saves about the whole retry. The
+change is commit 7cba0d8. It runs in the frozen run's routed repair too, whose
+database it may change; no frozen database has been built with it yet.
+
+``make signoff-eco-close NUM_CORES=15 SIGNOFF_ARGS=--record`` in the trial's clone
+(10:16:11 to 10:35:00, with the frozen results of run p16 linked in) gave **SIGNOFF
+PASS kdtree_builder_eco: 28 passed** (not applicable: lock, antenna, rebuilt, levels,
+faults, record): setup in func at SS / TT / FF +17.7 / +159.7 / +221.7 ps, hold in
+func and shift +22.4 / +14.6 / +5.2 ps, setup in shift at SS +618.4 ps, worst slew
+307.4 ps at SS, worst capacitance 17.2 of 23.04 fF, clock-pin slew 52.3 ps at TT,
+port-register skew 19.5 ps (core_clk, SS), IR drop 1.87% (VSS), 60.6 mW, 0 routing
+violations and 0 shorts in 56,513 signal nets, frozen check 0 changes, 163 cells
+added and removed (at most 3,282). The kit checks, the own checks on the ECO database
+and its views then passed (exit 0). This is a trial on a scratch clone, not part of a
+``make signoff`` run.
 
 What the run shows
 ------------------

@@ -167,9 +167,12 @@ Open:
   pin's preferred access point, on a line of the global-route grid where a tile of
   the third pass begins, and the router finds no access point of the pin in that
   tile. A trial of a change that routes such nets again ahead of the ECO's route
-  (383 nets, and 3 whose pin's access point changed) passed the point of the third
-  pass where runs p13, p14 and p15 had stopped; the change is not yet in the flow
-  and no ECO database has been signed off with it.
+  (383 nets, and 3 whose pin's access point changed) ran through without a stop (0 markers in 7 passes, 1 h 52 min at 13 threads),
+  and the trial's ECO database gave SIGNOFF PASS kdtree_builder_eco: 28 passed with
+  the kit checks, own checks and views passing (setup +17.7 ps at SS, hold +5.2 ps
+  at FF). The change is commit 7cba0d8; it also runs in the frozen routed repair,
+  and no frozen database or `make signoff` run has been built with it, so the
+  figures of this README stay those of commit d8556b8 and earlier.
 - A placement density of 0.58 with layer adjustments (run p13) spread the global
   route over M4 to M6 but added 8% of wire and 23% of hold buffers, and its repair's
   global route stopped (GRT-0183); the route stage is unchanged, and its first pass
