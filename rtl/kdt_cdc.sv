@@ -130,10 +130,22 @@ module kdt_cdc (
   logic                    f_config_stale;
   logic                    f_config_outstanding;
   logic                    f_config_send;
+  logic [CONFIG_WIDTH-1:0] f_config_file;
+  logic [CONFIG_WIDTH-1:0] f_config_last;
   logic [CONFIG_WIDTH-1:0] f_config_copy;
 
   assign f_config_outstanding = f_config_request ^ f_config_ack;
   assign f_config_send = ~f_config_outstanding & (f_cfg_written | f_config_stale);
+  assign f_config_file = {f_cfg_enable, f_cfg_origin_x, f_cfg_origin_y, f_cfg_origin_z, f_cfg_shift, f_cfg_seed};
+
+  // last written set
+  // A fabric reset alone returns the register file to its defaults while an update
+  // can still be stale, so the re-send takes this copy, which no reset clears.
+  always_ff @(posedge fabric_clk) begin
+    if (f_cfg_written) begin
+      f_config_last <= f_config_file;
+    end
+  end
 
   always_ff @(posedge fabric_clk) begin
     if (f_clear) begin
@@ -143,7 +155,7 @@ module kdt_cdc (
     end else begin
       if (f_config_send) begin
         f_config_request <= ~f_config_request;
-        f_config_copy <= {f_cfg_enable, f_cfg_origin_x, f_cfg_origin_y, f_cfg_origin_z, f_cfg_shift, f_cfg_seed};
+        f_config_copy <= f_cfg_written ? f_config_file : f_config_last;
       end
       f_config_stale <= f_config_outstanding & (f_config_stale | f_cfg_written);
     end

@@ -3,6 +3,7 @@ module kdt_emitter
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         stop,
   input  logic         start,
   input  logic [10:0]  point_count,
   input  logic         pair_valid,
@@ -307,7 +308,7 @@ module kdt_emitter
         point_head_second_valid <= point_out_full ? point_skid.second_valid : point_push_data.second_valid;
         point_head_last <= point_out_full ? point_skid.last : point_push_data.last;
       end
-      pt_out_valid <= point_out_full | point_push | (pt_out_valid & ~pt_out_ready);
+      pt_out_valid <= ~stop & (point_out_full | point_push | (pt_out_valid & ~pt_out_ready));
       point_out_full <= ~pt_out_ready & (point_out_full | (pt_out_valid & point_push));
     end
   end
@@ -680,7 +681,7 @@ module kdt_emitter
       if (node_head_load) begin
         node_head_last <= node_out_full ? node_skid_last : node_next.last;
       end
-      node_out_valid <= node_out_full | node_move | (node_out_valid & ~node_out_ready);
+      node_out_valid <= ~stop & (node_out_full | node_move | (node_out_valid & ~node_out_ready));
       node_out_full <= ~node_out_ready & (node_out_full | (node_out_valid & node_move));
     end
   end

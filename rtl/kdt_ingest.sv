@@ -3,6 +3,7 @@ module kdt_ingest
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         stop,
   input  logic                         joint_clear,
 
   // point input
@@ -116,7 +117,7 @@ module kdt_ingest
   assign ready_next = clock_enable_next & ~joint_clear & (inside_tile_next | (cfg_enable & slot_free & ~tile_open & ~port_valid & ~accepted));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       pt_in_ready <= 1'b0;
     end
     else begin
@@ -145,7 +146,6 @@ module kdt_ingest
     if (rst) begin
       tile_active <= 1'b0;
       tile_open <= 1'b0;
-      overrun <= 1'b0;
     end
     else begin
       if (data_beat) begin
@@ -157,8 +157,13 @@ module kdt_ingest
       else if (tile_done) begin
         tile_open <= 1'b0;
       end
-      overrun <= data_beat & full_tile & ~port_last;
     end
+  end
+
+  // The overrun event loads through the reset, because the port can take the beat
+  // that cuts a tile at the last edge before it.
+  always_ff @(posedge clk) begin
+    overrun <= data_beat & full_tile & ~port_last;
   end
 
   always_ff @(posedge clk) begin

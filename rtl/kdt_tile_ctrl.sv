@@ -257,16 +257,11 @@ module kdt_tile_ctrl
     end
   end
 
-  // events follow the statistics they report
+  // The events load through the reset, so that a last output beat or a cutting input
+  // beat taken at the last edge before it still reaches the crossing flags.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tile_done_event <= 1'b0;
-      overrun_event <= 1'b0;
-    end
-    else begin
-      tile_done_event <= emitter_done;
-      overrun_event <= ingest_overrun;
-    end
+    tile_done_event <= emitter_done;
+    overrun_event <= ingest_overrun;
   end
 
   assign busy = ingest_busy | pending | sorting | emitting | emitter_busy;

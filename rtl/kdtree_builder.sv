@@ -50,18 +50,23 @@ module kdtree_builder
 
   // resets
   logic core_rst;
+  logic core_stop;
   logic fabric_rst;
 
-  kdt_reset_sync core_reset (
+  kdt_reset_sync #(
+    .PORT_STAGE (1'b1)
+  ) core_reset (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .stop      (core_stop)
   );
 
   kdt_reset_sync fabric_reset (
     .clk       (fabric_clk),
     .rst_n_pin (fabric_rst_n),
-    .rst       (fabric_rst)
+    .rst       (fabric_rst),
+    .stop      ()
   );
 
   // registers and crossings
@@ -265,21 +270,21 @@ module kdtree_builder
 
   kdt_clock_gate root_gate (
     .clk         (core_clk),
-    .enable      (root_clock_enable | core_rst),
+    .enable      (root_clock_enable | core_stop),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
 
   kdt_clock_gate ingest_gate (
     .clk         (root_clk),
-    .enable      (ingest_clock_enable | core_rst),
+    .enable      (ingest_clock_enable | core_stop),
     .test_enable (scan_en),
     .gated_clk   (ingest_clk)
   );
 
   kdt_clock_gate emitter_gate (
     .clk         (root_clk),
-    .enable      (emitter_clock_enable | core_rst),
+    .enable      (emitter_clock_enable | core_stop),
     .test_enable (scan_en),
     .gated_clk   (emitter_clk)
   );
@@ -287,7 +292,7 @@ module kdtree_builder
   for (genvar s = 0; s < 2; s++) begin : bank_gates
     kdt_clock_gate gate (
       .clk         (root_clk),
-      .enable      (bank_clock_enable[s] | core_rst),
+      .enable      (bank_clock_enable[s] | core_stop),
       .test_enable (scan_en),
       .gated_clk   (bank_clk[s])
     );
@@ -305,6 +310,7 @@ module kdtree_builder
   kdt_ingest ingest (
     .clk               (ingest_clk),
     .rst               (core_rst),
+    .stop              (core_stop),
     .joint_clear       (c_joint_clear),
     .pt_in_valid       (pt_in_valid),
     .pt_in_ready       (pt_in_ready),
@@ -403,6 +409,7 @@ module kdtree_builder
   kdt_emitter emitter (
     .clk            (emitter_clk),
     .rst            (core_rst),
+    .stop           (core_stop),
     .start          (emit_start),
     .point_count    (sort_points),
     .pair_valid     (pair_valid),

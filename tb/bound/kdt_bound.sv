@@ -14,6 +14,7 @@ bind kdt_scatter kdt_hold_phase_observer hold_phases (
 bind kdt_emitter kdt_emitter_environment environment (
   .clk             (clk),
   .rst             (rst),
+  .stop            (stop),
   .start           (start),
   .point_count     (point_count),
   .pair_valid      (pair_valid),

@@ -7,6 +7,7 @@ module kdt_emitter_environment
 ) (
   input logic                clk,
   input logic                rst,
+  input logic                stop,
   input logic                start,
   input logic [10:0]         point_count,
   input logic                pair_valid,

@@ -5,10 +5,12 @@
   logic [10:0] environment_pairs_left;
   logic        environment_odd;
   logic        environment_hold_before;
+  logic        environment_stop_alone = 1'b0;
 
   always_ff @(posedge clk) begin
     environment_started <= 1'b1;
     environment_hold_before <= hold;
+    environment_stop_alone <= stop & ~rst;
     if (rst) begin
       environment_pairs_left <= 11'd0;
     end
@@ -28,6 +30,8 @@
   always_comb begin
 `endif
     if (!environment_started) assume (rst);
+    if (rst) assume (stop);
+    if (environment_stop_alone) assume (rst);
     if (start) assume (point_count >= 11'd1 && point_count <= 11'd1024);
     if (start) assume (!pair_valid);
     if (pair_valid) assume (environment_pairs_left != 11'd0 && !environment_hold_before);

@@ -4,6 +4,7 @@ module emitter_side_by_side;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         stop;
   logic         start = 1'b0;
   logic [10:0]  point_count = 11'd0;
   logic         pair_valid = 1'b0;
@@ -22,30 +23,32 @@ module emitter_side_by_side;
 
   always #1 clk = ~clk;
 
+  assign stop = rst;
+
   // copy 0 is the original with its environment checks, 1 and 2 the survivors, 3 a visible fault
   kdt_emitter original (
-    .clk, .rst, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
+    .clk, .rst, .stop, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
     .hold (outputs[0][0]), .pt_out_valid (outputs[0][1]), .pt_out_ready, .pt_out_data (outputs[0][129:2]),
     .pt_out_keep (outputs[0][131:130]), .pt_out_last (outputs[0][132]), .node_out_valid (outputs[0][133]),
     .node_out_ready, .node_out_data (outputs[0][197:134]), .node_out_last (outputs[0][198]),
     .done (outputs[0][199]), .busy (outputs[0][200]));
 
   kdt_emitter_16 mutant_16 (
-    .clk, .rst, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
+    .clk, .rst, .stop, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
     .hold (outputs[1][0]), .pt_out_valid (outputs[1][1]), .pt_out_ready, .pt_out_data (outputs[1][129:2]),
     .pt_out_keep (outputs[1][131:130]), .pt_out_last (outputs[1][132]), .node_out_valid (outputs[1][133]),
     .node_out_ready, .node_out_data (outputs[1][197:134]), .node_out_last (outputs[1][198]),
     .done (outputs[1][199]), .busy (outputs[1][200]));
 
   kdt_emitter_23 mutant_23 (
-    .clk, .rst, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
+    .clk, .rst, .stop, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
     .hold (outputs[2][0]), .pt_out_valid (outputs[2][1]), .pt_out_ready, .pt_out_data (outputs[2][129:2]),
     .pt_out_keep (outputs[2][131:130]), .pt_out_last (outputs[2][132]), .node_out_valid (outputs[2][133]),
     .node_out_ready, .node_out_data (outputs[2][197:134]), .node_out_last (outputs[2][198]),
     .done (outputs[2][199]), .busy (outputs[2][200]));
 
   kdt_emitter_bad visible_fault (
-    .clk, .rst, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
+    .clk, .rst, .stop, .start, .point_count, .pair_valid, .pair_rec0, .pair_rec1,
     .hold (outputs[3][0]), .pt_out_valid (outputs[3][1]), .pt_out_ready, .pt_out_data (outputs[3][129:2]),
     .pt_out_keep (outputs[3][131:130]), .pt_out_last (outputs[3][132]), .node_out_valid (outputs[3][133]),
     .node_out_ready, .node_out_data (outputs[3][197:134]), .node_out_last (outputs[3][198]),

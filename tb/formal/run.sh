@@ -57,11 +57,11 @@ make_emitter() {
   mutate "$out/src/$name.sv" 1 "module kdt_emitter" "module $name"
   mutate "$out/src/$name.sv" "$line" "$expected" "$replacement"
 }
-make_emitter kdt_emitter_16 187 "        delta_store[k] <= delta_inner;" \
+make_emitter kdt_emitter_16 188 "        delta_store[k] <= delta_inner;" \
   "        delta_store[k] <= (k == 5) ? (delta_inner ^ 6'd8) : delta_inner;"
-make_emitter kdt_emitter_23 435 "        position_column[b] = open_position[b][j];" \
+make_emitter kdt_emitter_23 436 "        position_column[b] = open_position[b][j];" \
   "        position_column[b] = open_position[(b == 1) ? 5 : b][j];"
-make_emitter kdt_emitter_bad 435 "        position_column[b] = open_position[b][j];" \
+make_emitter kdt_emitter_bad 436 "        position_column[b] = open_position[b][j];" \
   "        position_column[b] = open_position[(b == 5) ? 1 : b][j];"
 
 # one sby task, its outcome against the expected one
