@@ -131,10 +131,11 @@ Resets
 
 Each reset is active low and asynchronous at its pin, and is released
 synchronously inside the block. Each pin feeds only the first stage of its own
-two-flop synchronizer, so the chip's reset tree needs no timing relation to
-either clock. The block bounds its own wire from the pin to that stage at 1 ns.
-The minimum lengths are derived in the Gangjin-KDT specification (section
-Resets), and the chip must apply at least these:
+synchronizer, of three flops in the core domain and two in the fabric domain,
+so the chip's reset tree needs no timing relation to either clock. The block
+bounds its own wire from the pin to that stage at 1 ns. The minimum lengths are
+derived in the Gangjin-KDT specification (section Resets), and the chip must
+apply at least these:
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +176,14 @@ bring-up sequence is the following:
 #. Read ``STATUS`` until ``CONFIG_PENDING`` is 0.
 #. Let the binner send tiles.
 
-A core reset alone can be used to recover the data path. It drops the tile in
-progress and clears the statistics, and the configuration is kept. The NoC
-bridge must learn of a core reset, from the same reset or from the system
-controller, and drop the partial output tile, which has no last beat. The binner
-may finish the cut input tile or start again with a fresh tile, but the block
-drops every beat up to and including the next ``pt_in_last`` either way, so a
-binner that restarts should first close the cut tile with a last beat.
+A core reset alone can be used to recover the data path. It drops every tile not
+yet completed, including one that waits for its sort, and clears the statistics,
+and the configuration is kept. The NoC bridge must learn of a core reset, from
+the same reset or from the system controller, and drop the partial output tile,
+which has no last beat. The binner may finish the cut input tile or start again
+with a fresh tile, but the block drops every beat up to and including the next
+``pt_in_last`` either way, so a binner that restarts should first close the cut
+tile with a last beat.
 
 A fabric reset alone returns the registers to their reset values while the core
 keeps running on its configuration. Software must then write the whole
@@ -251,8 +253,9 @@ points is cut there, the rest of it is dropped and ``IRQ_STATUS.OVERRUN`` is
 set. ``pt_in_ready`` is low from the last beat of a tile until that tile has
 been sorted, about 4,000 of the roughly 4,500 cycles of each tile in steady
 state, so the binner must buffer or wait through that time. It also stays low
-while ``CTRL.ENABLE`` is 0, and it rises about three cycles after
-``pt_in_valid`` when the block wakes from idle.
+while ``CTRL.ENABLE`` is 0. When the block wakes from idle, it takes the held
+beat at the third ``core_clk`` edge after the one that samples ``pt_in_valid``,
+at the latest.
 
 The NoC bridge must accept each output stream without waiting for progress on
 the other. Both streams are fed from one read of the sorted tile, so a bridge
@@ -265,12 +268,18 @@ next tile start, and each ends with its own last beat.
 Interrupt
 =========
 
-``irq`` is a level on ``fabric_clk``. The handler reads ``IRQ_STATUS``, reads
-the statistics it needs and writes the bits it has seen back as 1 to clear them.
-Several tiles can complete before the handler runs and then set ``TILE_DONE``
-only once, so software counts tiles from ``TILE_COUNT`` rather than from
-interrupts. The statistics are loaded no later than the interrupt bit that they
-explain. ``OVERRUN`` reports a tile of more than 1,024 points from the binner.
+``irq`` is a level on ``fabric_clk``. The handler reads ``IRQ_STATUS``, writes
+the bits it has seen back as 1 to clear them, and then reads the statistics it
+needs. A snapshot loaded in the cycle of the clear or later sets its bit again,
+and every tile whose snapshot was loaded before the clear is already counted in
+the statistics read after it. Reading the statistics before the clear loses a
+tile whose snapshot is loaded between the read and the clear, because the clear
+also removes that tile's ``TILE_DONE`` and no interrupt follows until another
+tile completes. Several tiles can complete before the handler runs and then set
+``TILE_DONE`` only once, so software counts tiles from ``TILE_COUNT`` rather
+than from interrupts. The statistics are loaded no later than the interrupt bit
+that they explain. ``OVERRUN`` reports a tile of more than 1,024 points from the
+binner.
 
 
 Power

@@ -311,15 +311,19 @@ point index of each point is its order of arrival in the tile, from 0.
 * in the cycle after a beat with ``pt_in_last`` at 1, so tiles are at least one
   cycle apart
 
-An idle block wakes when it samples ``pt_in_valid`` at 1, and raises
-``pt_in_ready`` about three cycles later, so the sender must hold the beat until
-it is taken. Clearing ``CTRL.ENABLE`` stops the input at the next tile boundary.
-The beats of an open tile, and beats that are being dropped, are still taken.
+An idle block wakes when it samples ``pt_in_valid`` at 1, and takes the beat at
+the third ``core_clk`` edge after the one that samples ``pt_in_valid``, at the
+latest, so the sender must hold the beat until it is taken. Clearing
+``CTRL.ENABLE`` stops the input at the next tile boundary. The beats of an open
+tile, and beats that are being dropped, are still taken.
 
 If the beat that brings a tile to 1,024 points is not a last beat, the tile is
 closed at 1,024 points and processed as usual. Every following beat up to and
-including the next beat with ``pt_in_last`` at 1 is accepted and dropped, and
-``IRQ_STATUS.OVERRUN`` is set. The next beat after that starts a new tile.
+including the next beat with ``pt_in_last`` at 1 is accepted and dropped. These
+beats are taken as they come, without waiting for the sort of the closed tile.
+``IRQ_STATUS.OVERRUN`` is set by the beat that cuts the tile and is shown within
+16 ``fabric_clk`` cycles of it. The beat after the dropped ones starts a new
+tile.
 
 Record format
 -------------
@@ -457,9 +461,11 @@ does not define read as 0, and writes to them are ignored.
      - ``STATUS``
      - RO
      - [0] ``BUSY``, the core holds a tile, from the last status snapshot (0).
+       It may read either value while the rest of a cut or overrun tile is
+       being dropped and no tile is held.
        [1] ``CONFIG_PENDING``, a configuration write not yet acknowledged by the
-       core (0). [2] ``CORE_IN_RESET``, the core reset as seen in the fabric
-       domain (0).
+       core (0 after a joint reset). [2] ``CORE_IN_RESET``, the core reset as
+       seen in the fabric domain (0).
    * - 0x008
      - ``ORIGIN_X``
      - RW
@@ -598,8 +604,9 @@ the Gangjin-KDT specification (section Resets).
        later release
 
 While the logic behind a port is in reset, that port accepts no transfer. The
-reset synchronizers take two or three edges of their own clock, so the windows
-below are counted from the pins.
+core's reset synchronizer takes three or four ``core_clk`` edges and the
+fabric's two or three ``fabric_clk`` edges, so the windows below are counted
+from the pins.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +617,7 @@ below are counted from the pins.
    * - ``pt_in_*``, ``pt_out_*``, ``node_out_*``
      - ``pt_in_ready``, ``pt_out_valid`` and ``node_out_valid`` are 0 from the
        fifth ``core_clk`` edge after ``core_rst_n`` falls at the latest, until
-       at least the second edge after it rises
+       at least the third edge after it rises
    * - ``ahb_*``
      - no access is decoded from the fourth ``fabric_clk`` edge after
        ``fabric_rst_n`` falls at the latest, until at most the third edge after
@@ -632,7 +639,8 @@ below are counted from the pins.
      - ``pt_in_ready`` is 0 until ``CTRL.ENABLE`` is written again, and the
        next beat starts a new tile.
    * - output streams
-     - valid is 0, both streams are emptied and the tile in progress is lost
+     - valid is 0, both streams are emptied and every tile not yet completed
+       is lost, including one that waits for its sort
      - unaffected
      - valid is 0, streams emptied
    * - AHB slave
@@ -653,22 +661,29 @@ below are counted from the pins.
      - reset values (``ENABLE`` is 0)
    * - configuration update in flight
      - completed after the reset
-     - completed after the reset
+     - completed after the reset with the last written set.
+       ``STATUS.CONFIG_PENDING`` reads 1 until the core has acknowledged it.
      - an update written before the reset is discarded
    * - tile done or overrun not yet shown
      - kept and shown after the reset
      - kept and shown after the reset
      - discarded
    * - ``STATUS.CORE_IN_RESET``
-     - 1 while the core is in reset, delayed by up to 3 ``fabric_clk`` cycles
+     - 1 while the core's synchronized reset is asserted, seen up to 3
+       ``fabric_clk`` cycles late
      - reset value, then follows the core
      - 1 after the fabric reset ends, until the core leaves reset
 
-A core reset alone neither creates nor loses a tile-done or overrun event, and a
-fabric reset alone neither creates nor loses a command or a configuration
-update. After a fabric reset alone the registers read their reset values while
-the core keeps the configuration it had, so software must write the whole
-configuration set again.
+No stream port transfers in a cycle in which the core's synchronized reset is
+asserted, and a beat that a port takes before then is handled whole. A tile
+whose last point beat and last descriptor have both been taken by then is
+completed, a beat that cuts a tile at 1,024 points sets the overrun, and both
+are shown after the reset. A core reset alone therefore neither creates nor
+loses a tile-done or overrun event, and a fabric reset alone neither creates,
+loses nor changes a command or a configuration update. After a fabric reset
+alone the registers read their reset values while the core keeps the
+configuration it had, so software must write the whole configuration set
+again.
 
 AHB access during a fabric reset
 --------------------------------
@@ -677,12 +692,15 @@ An address phase that is taken while the fabric logic is in reset is captured by
 flops that the reset does not clear. ``ahb_hreadyout`` is held at 0 for its data
 phase until the reset has ended, and the access is then performed on the
 registers as the reset left them, with the usual OKAY or ERROR response. No
-access is lost. A write whose data phase ends at the first edge of the reset
-completes with OKAY and is then undone by the reset, exactly as if the reset had
-followed it, and it does not reach the core. An ERROR response that has started
-when the reset arrives is finished. The capture flops load from the bus in every
-cycle with ``ahb_hready`` at 1, so the bus must show at least one cycle with
-``ahb_hready`` at 1 during a fabric reset before the first transfer.
+access is lost. A write whose data phase ends at the first or second
+``fabric_clk`` edge after ``fabric_rst_n`` falls reaches the core. One that
+ends at the third or fourth edge may instead complete with OKAY and be undone by
+the reset, exactly as if the reset had followed it, and then it does not reach
+the core. The synchronized reset first acts at one of those two edges. An ERROR
+response that has started when the reset arrives is finished. The capture flops
+load from the bus in every cycle with ``ahb_hready`` at 1, so the bus must show
+at least one cycle with ``ahb_hready`` at 1 during a fabric reset before the
+first transfer.
 
 First cycle after a reset
 -------------------------
@@ -690,10 +708,10 @@ First cycle after a reset
 An AHB address phase taken at any edge after ``fabric_rst_n`` has risen is
 answered correctly. It gets zero wait states from the fourth edge on, and at the
 first three edges it may be held until the synchronized reset has fallen. After
-a core reset, ``pt_in_ready`` rises once the synchronized reset has fallen and
-the core configuration has ``ENABLE`` at 1 (a cut input tile is then dropped
-first), and a beat offered in the first cycle after the reset waits until it is
-taken.
+a core reset, ``pt_in_ready`` rises once the synchronized reset has fallen. The
+rest of a cut input tile is then taken and dropped whatever ``ENABLE`` is, and a
+new tile needs ``ENABLE`` at 1. A beat offered in the first cycle after the
+reset waits until it is taken.
 
 A configuration write or a ``COMMAND`` write performed at any time after
 ``fabric_rst_n`` has risen is delivered to the core, also while the joint clear
@@ -742,8 +760,13 @@ resource. Where the order is free, every order shown is allowed.
        snapshot.
    * - AHB access during a fabric reset
      - held with ``ahb_hreadyout`` at 0 until the reset ends, then performed
-   * - AHB write whose data phase ends at the first edge of a fabric reset
-     - completes with OKAY and is undone by the reset
+   * - AHB write whose data phase ends at the first or second ``fabric_clk``
+       edge after ``fabric_rst_n`` falls
+     - performed, and delivered to the core
+   * - AHB write whose data phase ends at the third or fourth ``fabric_clk``
+       edge after ``fabric_rst_n`` falls
+     - completes with OKAY, and is either performed and delivered to the core
+       or undone by the reset without reaching it
    * - configuration write during a tile
      - takes effect from the first tile that starts after the core has
        acknowledged it. The tile in progress keeps its configuration.
@@ -761,6 +784,7 @@ resource. Where the order is free, every order shown is allowed.
        the bus the order is free.
    * - ``CTRL.ENABLE`` cleared during an input tile
      - the tile is taken to its last beat, and no further tile is accepted
-   * - core and fabric resets that overlap by less than 16 ns
+   * - core and fabric resets that overlap by less than 16 ns, or whose pins
+       are less than 9 ns apart
      - taken as a joint reset or as two resets alone, each crossing cleared at
        both ends or at neither

@@ -169,21 +169,23 @@ Cycle budget
 The budget below is for a full tile of 1,024 points with the input offered at
 full rate and both outputs accepted at full rate. The emitter's subtree engine
 takes one cycle for each sorted position, one more for each node and one more
-for each node of exactly 17 points, plus about 7 cycles of pipeline. A
-lidar-like tile of about 95 nodes therefore emits in about 1,130 cycles. The
-prefix sum of the next digit starts as soon as every pair of a pass has been
-accepted into stage 4, and it overlaps the drain of the queues.
+for each node of exactly 17 points, and its pipeline adds 8. The last descriptor
+is taken that sum of edges after the edge at which the emitter starts. A tile of
+the workload run (section Workload run) has 100 to 111 nodes and emits in 1,137
+to 1,149 cycles. The prefix sum of the next digit starts as soon as every pair
+of a pass has been accepted into stage 4, and it overlaps the drain of the
+queues.
 
 .. list-table::
    :header-rows: 1
    :widths: 56 22 22
 
    * - phase
-     - cycles, lidar-like tile
+     - cycles, workload tile
      - cycles, worst emission
    * - emission of tile n, overlapped with ingest of tile n + 1 (512 beats)
-     - about 1,130
-     - about 1,780
+     - about 1,140
+     - at most 1,785
    * - six prefix sums (64 buckets at four a cycle, plus 3)
      - 6 x 19 = 114
      - 114
@@ -199,7 +201,7 @@ accepted into stage 4, and it overlaps the drain of the queues.
      - about 420
 
 A tile sent alone is not overlapped, so it takes ingest, sort and emission in
-sequence, about 512 + 3,300 + 1,130 = 4,940 cycles from its first input beat to
+sequence, about 512 + 3,300 + 1,140 = 4,950 cycles from its first input beat to
 its last descriptor.
 
 Worst emission
@@ -218,9 +220,11 @@ forks 19 times near the root and runs down in chains, and each chain continues
 through the index bits among points of one code, so 1,469 is the exact maximum.
 
 The engine's cycle count grows with the nodes as well as the positions. Over the
-same tree shapes it is at most 1,024 + 753 + 7 = 1,784 cycles (734 nodes, 19 of
-them of 17 points), so the worst emission takes about 1,780 cycles and leaves
-about 420 cycles of the budget for stalls.
+same tree shapes the nodes and the nodes of 17 points add up to at most 753 (734
+nodes, 19 of them of 17 points). The worst emission therefore takes at most
+1,024 + 753 + 8 = 1,785 cycles and leaves about 420 cycles of the budget for
+stalls. The case ``worst_emission`` has 734 nodes, 18 of them of 17 points, and
+emits in 1,784 cycles.
 
 Worst stall
 -----------
@@ -263,9 +267,22 @@ and six such passes would give about 10,600 cycles for a tile. Only data
 arranged against the seeded masks of its own tile can do this. With the skew
 turned off (``SKEW_SEED`` = 0), a voxel block in Morton order sends 32 read
 pairs in a row to one bank and its sort slows by more than a third. The
-throughput target applies to the sustained lidar-like workload, and the
-testbench prints the cycle counts of sorted, structured and worst-emission tiles
-beside the sustained figure.
+throughput target applies to the sustained workload of the workload run (section
+Workload run), and the testbench prints the cycle counts of sorted, structured
+and worst-emission tiles beside the sustained figure.
+
+Of the cycle figures of section Tile schedule, a test holds only the sustained
+mean of the workload run, at most 5,500 cycles a tile (the sign-off bench goal
+``bench_tile_cycles``, section Targets). The others are estimates from the
+design's cycle counts, and no test holds them: the engine's count and its
+pipeline, the pass length, the prefix sums, the totals and reserves, the worst
+emission's cycles, and the run of 256 records and the worst pass at each depth.
+The engine's count, its 8 cycles of pipeline included, is met exactly by every
+tile of the workload and structured runs, but no test checks it. The structured
+run prints the cycle counts of its tiles and holds them only to its time-out of
+60,000 cycles. The worst emission's 1,469 descriptors are held, because the
+structured run checks the ``worst_emission`` case against the model's
+descriptors.
 
 
 Scatter pipeline
@@ -387,20 +404,43 @@ Resets
 ======
 
 Each domain has its own active-low reset port. A reset port is asynchronous at
-the pin and passes through ``kdt_reset_sync`` (two flops without reset) in its
-own domain, so both assertion and release are synchronous. Every other flop is
-reset synchronously, since no ASAP7 scan flop has an asynchronous reset. Both
-clocks must therefore run while a reset is asserted. While the synchronized
-reset of a domain is asserted, every clock gate of that domain is forced open,
-so that the reset reaches flops behind gates that were closed.
+the pin and passes through ``kdt_reset_sync`` in its own domain, with three
+flops without reset in the core domain and two in the fabric domain (parameter
+``PORT_STAGE``), so both assertion and release are synchronous. The synchronized
+reset is taken from the last flop. Every other flop is reset synchronously,
+since no ASAP7 scan flop has an asynchronous reset. Both clocks must therefore
+run while a reset is asserted. While the synchronized reset of a domain is
+asserted, every clock gate of that domain is forced open, so that the reset
+reaches flops behind gates that were closed.
 
-A core reset alone drops the tile in progress, empties both output streams and
-clears the statistics, and leaves the register file and the configuration
-shadows intact. A fabric reset alone returns the registers to their defaults and
-leaves the core running on its shadows. The crossing state is cleared only by a
-joint reset of both domains, so a reset of one domain alone creates or loses no
-crossing event. The outcome of each reset at the ports and registers is given in
-the interface specification (section Resets).
+The core's synchronizer also gives a port stop, asserted from the second flop's
+assertion until the synchronized reset ends. The stop clears the three
+stream-port flops (``pt_in_ready``, ``pt_out_valid`` and ``node_out_valid``) and
+forces the root, ingest, emitter and bank clock gates open, and the synchronized
+reset clears the other flops one edge later. Let the pin fall just after edge
+C0. The first flop samples it at C1, the stop is asserted after C2, the port
+flops are 0 after C3, the synchronized reset is asserted after C3 and the other
+flops are cleared at C4, each one edge later if the pin is sampled late. The
+ports can therefore transfer at C1, C2 and C3, and at C4 as well if the pin is
+sampled late, but never in a cycle in which the synchronized reset is asserted.
+The logic behind them handles a beat taken at those edges whole.
+
+The tile-done and overrun event registers (``tile_done_event`` and
+``overrun_event`` in ``kdt_tile_ctrl``, ``overrun`` in ``kdt_ingest``) have no
+reset. They follow their sources in every cycle, and the reset clears the
+sources. A last output beat or a beat that cuts a tile at 1,024 points, taken at
+any edge at which the ports can transfer, therefore reaches the core's done and
+overrun flags, which a core reset alone does not clear, and it is shown after
+the reset.
+
+A core reset alone drops every tile not yet completed, including one that waits
+for its sort, empties both output streams and clears the statistics, and leaves
+the register file and the configuration shadows intact. A fabric reset alone
+returns the registers to their defaults and leaves the core running on its
+shadows. The crossing state is cleared only by a joint reset of both domains, so
+a reset of one domain alone creates or loses no crossing event. The outcome of
+each reset at the ports and registers is given in the interface specification
+(section Resets).
 
 Joint reset
 -----------
@@ -422,10 +462,11 @@ Minimum lengths
 ---------------
 
 A two-flop synchronizer passes a change within three cycles of its receiving
-clock, counting one cycle of alignment. The minimum lengths below cover that
-delay, one cycle for the clock gates to open (the ICG latch passes the forced
-enable in the low phase), the edge that clears the flops, and the crossings that
-each reset must reach.
+clock, counting one cycle of alignment, and the core's three-flop reset
+synchronizer within four. The minimum lengths below cover that delay, one cycle
+for the clock gates to open (the ICG latch passes the forced enable in the low
+phase), the edge that clears the flops, and the crossings that each reset must
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +477,9 @@ each reset must reach.
      - derivation
    * - ``core_rst_n`` low
      - 16 ``core_clk`` cycles
-     - 3 cycles to assert, 1 for the gates, 1 clearing edge, and two
+     - 4 cycles to assert, 1 for the gates, 1 clearing edge, and two
        ``fabric_clk`` periods (5 ns) so that the fabric domain samples the core
-       reset at least twice, about 10 cycles in all
+       reset at least twice, about 11 cycles in all
    * - ``fabric_rst_n`` low
      - 8 ``fabric_clk`` cycles
      - 3 cycles to assert and 1 clearing edge (the fabric domain has no clock
@@ -446,19 +487,22 @@ each reset must reach.
    * - both low together (joint)
      - 16 ns
      - the fabric reset reaches the core controller 3.5 to 10.5 ns after its
-       pin and the core reset 1 to 3 ns after its pin, so the overlap seen in
-       the core is at least the pin overlap less 9.5 ns, and one core cycle of
-       it is enough, about 10.5 ns in all
+       pin and the core reset 2 to 4 ns after its pin, so the overlap seen in
+       the core is at least the pin overlap less 8.5 ns, and one core cycle of
+       it is enough, about 9.5 ns in all
    * - crossings ready after the later release
      - within 40 ns
-     - end of the joint condition seen in the core (10.5 ns), the request held
-       13 more core cycles (13 ns) and falling (1 ns), seen by the fabric
-       (7.5 ns), acknowledge low (2.5 ns), seen by the core (3 ns) and the last
-       clearing cycle (1 ns), about 39 ns in all
+     - end of the joint condition seen in the core (10.5 ns after a fabric
+       release, 4 ns after a core release), the request held 13 more core
+       cycles (13 ns) and falling (1 ns), seen by the fabric (7.5 ns),
+       acknowledge low (2.5 ns), seen by the core (3 ns) and the last clearing
+       cycle (1 ns), about 39 ns in all
 
 An overlap shorter than 16 ns is taken either as a joint reset or as two resets
 alone, never as half of each, because the decision is made at the one request
-flop.
+flop. By the same delays, pins that do not overlap can still be seen as joint
+when a core reset falls less than 8.5 ns after the fabric reset has risen, or
+a fabric reset less than 0.5 ns after the core reset has risen.
 
 
 Modes and scan
@@ -532,12 +576,15 @@ two reset ports.
      - behaviour
    * - configuration, fabric to core
      - qualified
-     - a 69-bit fabric copy of the configuration set is loaded from the
-       register file only when no request is outstanding and is held until the
-       core acknowledges. The core takes it into a staging register on the
-       synchronized request and moves it into its shadows only while ingest
-       is not taking in a tile. A write while a request is outstanding marks
-       the copy stale, and it is sent again after the acknowledge.
+     - a 69-bit fabric copy of the configuration set is loaded only when no
+       request is outstanding and is held until the core acknowledges. The core
+       takes it into a staging register on the synchronized request and moves
+       it into its shadows only while ingest is not taking in a tile. The fabric
+       end also keeps the last written set, which every configuration write
+       loads from the register file. A write while a request is outstanding
+       marks the copy stale, and after the acknowledge the copy is sent again
+       with the last written set, not with the register file as a fabric reset
+       may have left it.
    * - command, fabric to core
      - synchroniser
      - a toggle per ``COMMAND`` write that clears the statistics
@@ -582,12 +629,14 @@ clock. The latencies of the crossings follow from that.
      - 15 ns
      - request through three core edges, one to capture, acknowledge through
        three fabric edges, one to mark and one to load, six fabric cycles
-   * - tile completion to ``IRQ_STATUS`` and ``irq``
-     - about 31 ns
-     - two core cycles to the done event, the snapshot in flight and a new
-       request (16.5 ns), one transit from capture to load (12.5 ns)
+   * - tile completion or overrun to ``IRQ_STATUS`` and ``irq``
+     - about 32 ns
+     - two core cycles to the done event (three from the cutting beat to the
+       overrun event), the snapshot in flight and a new request (16.5 ns), one
+       transit from capture to load (12.5 ns)
 
-A tile completion is therefore shown within 16 ``fabric_clk`` cycles (40 ns).
+A tile completion or an overrun is therefore shown within 16 ``fabric_clk``
+cycles (40 ns).
 
 The done and overrun flags of the core are set by their events and cleared when
 a snapshot carries them. ``IRQ_STATUS`` bits are set only when a snapshot that
@@ -598,11 +647,15 @@ Every path between the two domains is bounded to one core period (1 ns) of
 delay, and its hold is not timed. The reset pins are bounded the same way to the
 first stage of their synchronizers.
 
-Crossing state is the toggles and handshake flops at both ends, the fabric copy
-and its stale flag, the core staging register and its pending flag, the core
-configuration shadows, the core snapshot with its done and overrun flags, and
-the ingest flag that marks a cut input tile. Only a joint reset clears this
-state.
+Crossing state is the toggles and handshake flops at both ends, the fabric copy,
+the last written set and the stale flag, the core staging register and its
+pending flag, the core configuration shadows, the core snapshot with its done
+and overrun flags, and the ingest flag that marks a cut input tile. Neither reset
+alone clears this state, and a joint reset clears all of it except the last
+written set, which has no reset. Every write that marks the copy stale also
+loads the last written set, so a re-send never carries a set from before the
+last joint reset. A fabric reset alone therefore neither loses nor changes a
+configuration update in flight.
 
 
 Floorplan
@@ -1410,13 +1463,15 @@ its own reference and the case files, and it has the runs below.
    * - run
      - content
    * - ``workload``
-     - sustained lidar-like tiles with both readies high, printing ``FIGURE
-       tile_cycles``
+     - ten lidar tiles of 1,024 points at full rate with both readies high,
+       printing ``FIGURE tile_cycles`` (see Workload run)
    * - ``sizes``
      - tile sizes, odd tails and an overrun, and the size cases of the model
    * - ``structured``
      - voxel block, sorted, structured, duplicate and worst-emission tiles, each
-       alone with its cycle count, with and without the skew
+       alone with its cycle count, with and without the skew, then the model's
+       worst-emission case ten times back to back at full rate with both
+       readies high, printing ``FIGURE worst_stream_tile_cycles``
    * - ``backpressure``
      - random ready on both outputs, one output held for 1,000 cycles while
        the other runs, then tiles without the skew under throttled outputs,
@@ -1427,10 +1482,15 @@ its own reference and the case files, and it has the runs below.
        offered as the clock stops
    * - ``core_reset``
      - core reset alone during ingest, a pass, emission, between tiles and
-       while idle, with a beat and an access in the first cycle after
+       while idle, with a beat and an access in the first cycle after, and
+       the last point beat, the last descriptor and the beat that cuts a tile
+       at 1,024 points offered to each of the first five ``core_clk`` edges
+       after the pin falls, each taken beat shown as a tile done or an overrun
    * - ``fabric_reset``
      - fabric reset alone in each cycle of a configuration and a status
-       handshake, with accesses during and after it
+       handshake, with accesses during and after it, and after two
+       configuration writes back to back, with the pin at six offsets and the
+       fabric edge at eight phases of ``core_clk``
    * - ``joint_reset``
      - both resets at the minimum overlap and shorter ones, from random states
        of traffic
@@ -1456,6 +1516,31 @@ gate-level check held ``ahb_hreadyout`` at 0 through the whole power-up reset: i
 random start had a captured transfer, and nothing reloaded the capture flops. The
 block still depends on that condition of the interconnect; one that feeds
 ``ahb_hreadyout`` straight back as ``ahb_hready`` can see it happen.
+
+Workload run
+------------
+
+The workload run measures the throughput target. After a joint reset it writes
+origins of -16,384 for x and y and -2,048 for z, a shift of 3 and the seed
+0xACE1, with ``ENABLE`` and ``IRQ_ENABLE`` set. Taking the coordinates as
+millimetres, one quantizer step is then 8 mm and each axis spans 32.8 m. It
+sends ten tiles of 1,024 points back to back at full rate, with both readies
+held high.
+
+Each tile is one lidar sector seen from a sensor 1,800 mm above flat ground.
+Tile t covers 120 degrees of azimuth from 45 (t mod 8) degrees in 64 columns,
+and each column holds 16 rings at elevations of -25 to +2 degrees in steps of
+1.8 degrees, sent column by column. A ring sees the ground, up to a range of 15
+m, unless one of six boxes placed at random in the sector (3 to 15 m away, 0.8
+to 3.3 m high, 3.6 to 45 degrees wide) is nearer. Range, height and position
+carry a few centimetres of noise, and the intensity grows with range. The tiles
+have 100 to 111 nodes (201 to 223 descriptors). The testbench draws the scene
+from its seed, which is 1 in this run.
+
+``FIGURE tile_cycles`` is the mean core cycles between tile completions over the
+last eight tiles, that is the cycles from the completion of the second tile to
+that of the tenth divided by eight and rounded. The first two tiles are left out
+as the pipeline fills.
 
 Hold phases
 -----------
@@ -1568,7 +1653,7 @@ Proof assumptions in the system
 The module-level proofs of mutants 106 and 16 assume their environment at the
 module ports (see Mutant 106 and Mutant 16). The same build of
 ``tb/bound/run.sh`` binds those assumptions as assertions into every instance
-of ``kdt_conflict_queue`` and into ``kdt_emitter``, and runs all twelve runs
+of ``kdt_conflict_queue`` and into ``kdt_emitter``, and runs every run of the testbench
 with assertions on. The assertions are the proofs' own text, taken from
 ``tb/formal/queue_environment.svh`` and ``tb/formal/emitter_environment.svh``,
 which the miter and the emitter proof include as well. A failed assertion fails
@@ -1763,8 +1848,8 @@ sign-off command does not measure are checked by the project's own scripts in
      - ``func`` and ``shift``
      - sign-off
    * - throughput
-     - the workload run prints ``FIGURE tile_cycles N``, the mean core cycles
-       per tile in steady state, at most 5,500
+     - the workload run (section Workload run) prints ``FIGURE tile_cycles
+       N``, the mean core cycles per tile in steady state, at most 5,500
      - sign-off (bench goal)
    * - cells
      - about 50,000 placed, with a sign-off ceiling of 100,000

@@ -147,6 +147,10 @@ module kdt_tb;
   real core_period;
   real fabric_period;
   real fabric_phase;
+
+  // a phase shift of the fabric clock is taken 10 ps per period, so every period stays within 0.4% of its value
+  localparam int FABRIC_STRETCH_PS = 10;
+  int fabric_shift_ps;
   string test_name;
   int unsigned seed;
   bit bench_ready;
@@ -167,14 +171,24 @@ module kdt_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_seed(seed ^ test_name.len() * 32'h9E37);
+    void'($value$plusargs("error_limit=%d", error_limit));
     fabric_phase = random_range(0, 999) * fabric_period / 1000.0;
+    fabric_shift_ps = 0;
     $display("kdt_tb: test %s seed %0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period,
              fabric_period);
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(fabric_phase);
-        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+          int stretch_ps;
+          stretch_ps = fabric_shift_ps < FABRIC_STRETCH_PS ? fabric_shift_ps : FABRIC_STRETCH_PS;
+          fabric_shift_ps -= stretch_ps;
+          #(fabric_period / 2.0);
+          fabric_clk = 1'b1;
+          #(fabric_period / 2.0 + stretch_ps / 1000.0);
+          fabric_clk = 1'b0;
+        end
       end
     join_none
     watchdog_ns = 600000;
@@ -196,6 +210,48 @@ module kdt_tb;
 
   task automatic fabric_cycles(int count);
     repeat (count) @(posedge fabric_clk);
+  endtask
+
+  // the simulator rounds $realtime to whole units when it is multiplied, so arithmetic takes it through a variable
+  function automatic real now_ns();
+    real now;
+    now = $realtime;
+    return now;
+  endfunction
+
+  // time from the last core_clk rising edge to now
+  function automatic int core_lag_ps();
+    longint now_ps;
+    longint period_ps;
+    now_ps = longint'(now_ns() * 1000.0);
+    period_ps = longint'(core_period * 1000.0);
+    return int'((now_ps - period_ps / 2) % period_ps);
+  endfunction
+
+  // shift the fabric clock until some of its rising edges come lag_ps after a core_clk edge, and stop on one
+  task automatic align_fabric(int lag_ps);
+    int period_ps;
+    int fabric_ps;
+    int shift_ps;
+    period_ps = int'(core_period * 1000.0);
+    fabric_ps = int'(fabric_period * 1000.0);
+    @(posedge fabric_clk);
+    shift_ps = period_ps;
+    for (int n = 0; n < 10; n++) begin
+      int candidate;
+      candidate = ((lag_ps - core_lag_ps() - n * fabric_ps) % period_ps + period_ps) % period_ps;
+      if (candidate < shift_ps)
+        shift_ps = candidate;
+    end
+    fabric_shift_ps = shift_ps;
+    while (fabric_shift_ps > 0)
+      @(posedge fabric_clk);
+    repeat (10) begin
+      @(posedge fabric_clk);
+      if (core_lag_ps() == lag_ps)
+        return;
+    end
+    fail($sformatf("fabric_clk not aligned %0d ps after core_clk (lag %0d ps)", lag_ps, core_lag_ps()));
   endtask
 
   task automatic finish_test();

@@ -28,6 +28,7 @@ module kdt_tb_point_source
   int gap_before_tile;
   int gap_left;
   int accepted_beats;
+  int hold_at;
 
   initial begin
     valid = 1'b0;
@@ -40,6 +41,7 @@ module kdt_tb_point_source
     hold = 1'b0;
     gap_before_tile = 0;
     gap_left = 0;
+    hold_at = -1;
   end
 
   function automatic void add_tile(tile_t tile);
@@ -75,6 +77,8 @@ module kdt_tb_point_source
       gap_left = 0;
     end else if (valid && ready) begin
       accepted_beats++;
+      if (accepted_beats == hold_at)
+        hold = 1'b1;
       void'(beats.pop_front());
       if (last) begin
         gap_left = gap_before_tile;

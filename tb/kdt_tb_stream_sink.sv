@@ -15,6 +15,8 @@ module kdt_tb_stream_sink
 
   int ready_percent;
   bit stall;
+  bit hold_last;
+  logic ready_register;
   int stall_cycles;
   int quiet_edges;
   int low_edges;
@@ -22,9 +24,10 @@ module kdt_tb_stream_sink
   logic [WIDTH-1:0] waiting_data;
 
   initial begin
-    ready = 1'b0;
+    ready_register = 1'b0;
     ready_percent = 100;
     stall = 1'b0;
+    hold_last = 1'b0;
     stall_cycles = 0;
     was_waiting = 1'b0;
   end
@@ -46,7 +49,10 @@ module kdt_tb_stream_sink
 
     if (stall_cycles > 0)
       stall_cycles--;
-    ready <= !stall && stall_cycles == 0 && (ready_percent >= 100 || random_percent(ready_percent));
+    ready_register <= !stall && stall_cycles == 0 && (ready_percent >= 100 || random_percent(ready_percent));
   end
+
+  // the top bit of data is the stream's last flag, and hold_last keeps a last beat waiting
+  assign ready = ready_register && !(hold_last && data[WIDTH-1]);
 
 endmodule

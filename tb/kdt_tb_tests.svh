@@ -97,6 +97,41 @@
     configure(make_config(0, 0, 0, 0, 16'hACE1));
     foreach (names[i])
       run_case(names[i], 1'b1);
+    worst_stream();
+  endtask
+
+  // the model's worst emission ten times back to back, both readies high
+
+  task automatic worst_stream();
+    tile_t tile;
+    int ids[$];
+    int first;
+    int count;
+    longint steady_cycles;
+    int tile_cycles;
+    tile = load_case("worst_emission");
+    if (tile == null) begin
+      fail("case worst_emission not found in tests/cases");
+      return;
+    end
+    configure(tile.file_config);
+    count = 10;
+    first = scoreboard.completion_cycles.size();
+    for (int t = 0; t < count; t++)
+      ids.push_back(send_tile(load_case("worst_emission")));
+    wait_tiles(count * 12000);
+    if (scoreboard.completion_cycles.size() != first + count) begin
+      fail($sformatf("%0d of %0d worst-emission tiles completed", scoreboard.completion_cycles.size() - first, count));
+      return;
+    end
+    foreach (ids[i])
+      check_case_output(ids[i]);
+
+    // steady state leaves out the first two tiles, as in the workload
+    steady_cycles = scoreboard.completion_cycles[first + count - 1] - scoreboard.completion_cycles[first + 1];
+    tile_cycles = int'((steady_cycles + (count - 2) / 2) / (count - 2));
+    $display("FIGURE worst_stream_tile_cycles %0d", tile_cycles);
+    expect_statistics();
   endtask
 
   // random ready on both outputs, then one output held for the longest stall
@@ -186,6 +221,197 @@
       wait_tile_done(id, 20000);
     end
     expect_statistics();
+  endtask
+
+  // resets across a last or cutting beat, where C0 is the last core_clk edge before core_rst_n falls and C1 the
+  // first after it
+
+  // first rise of irq since the mark was cleared
+  real irq_rise_time = -1.0;
+
+  always @(posedge fabric_clk)
+    if (irq === 1'b1 && irq_rise_time < 0.0)
+      irq_rise_time = $realtime;
+
+  task automatic clear_interrupts_and_irq();
+    clear_interrupts();
+    fabric_cycles(2);
+    check(irq === 1'b0, "irq still high after IRQ_STATUS was cleared");
+    irq_rise_time = -1.0;
+  endtask
+
+  // an event kept through a core reset is shown within 16 fabric cycles of the synchronized reset's end,
+  // which comes three or four core_clk edges after the pin rises
+  function automatic real shown_by(real released);
+    return released + 4.0 * core_period + 16.0 * fabric_period;
+  endfunction
+
+  task automatic expect_irq_after_core_reset(bit expected, real released, string what);
+    while (now_ns() < shown_by(released) + (expected ? 0.0 : 16.0 * fabric_period) && irq_rise_time < 0.0)
+      @(posedge fabric_clk);
+    if (expected && irq_rise_time < 0.0)
+      fail($sformatf("%s: irq did not rise within 16 fabric cycles of the reset's end", what));
+    else if (expected)
+      $display("%s: irq rose %0.2f ns after core_rst_n rose", what, irq_rise_time - released);
+    else if (irq_rise_time >= 0.0)
+      fail($sformatf("%s: irq rose at %0.3f ns with no event behind it", what, irq_rise_time));
+  endtask
+
+  function automatic string stream_name(int stream);
+    if (stream == 0)
+      return "pt_out_last";
+    return "node_out_last";
+  endfunction
+
+  // the last beat of one output stream is held until core_clk edge C(target_edge) after core_rst_n falls
+  task automatic last_beat_across_core_reset(int stream, int target_edge);
+    string what;
+    int id;
+    int waited;
+    int taken_edge;
+    int length;
+    real released;
+    what = $sformatf("%s offered to edge C%0d of a core reset", stream_name(stream), target_edge);
+    clear_interrupts_and_irq();
+    if (stream == 0)
+      point_sink.hold_last = 1'b1;
+    else
+      node_sink.hold_last = 1'b1;
+    id = send_tile(random_tile($sformatf("%s_at_c%0d", stream_name(stream), target_edge), random_range(17, 116)));
+
+    // the other stream has ended and the held last beat is offered
+    waited = 0;
+    while (!(tiles[id].stream_done[1 - stream] &&
+             (stream == 0 ? pt_out_valid && pt_out_last : node_out_valid && node_out_last)) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("%s: the held last beat was never offered with the other stream ended", what));
+      point_sink.hold_last = 1'b0;
+      node_sink.hold_last = 1'b0;
+      wait_tile_done(id, 20000);
+      return;
+    end
+    core_cycles(random_range(1, 6));
+
+    // the pin falls 100 ps after C0, and ready reaches the held beat half a cycle before C(target_edge)
+    length = random_range(16, 31);
+    @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    released = now_ns() + length * core_period;
+    fork
+      begin
+        #(length * core_period);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    taken_edge = -1;
+    for (int k = 0; k <= 8; k++) begin
+      @(negedge core_clk);
+      if (taken_edge < 0 && tiles[id].completed)
+        taken_edge = k;
+      if (k == target_edge - 1) begin
+        point_sink.hold_last = 1'b0;
+        node_sink.hold_last = 1'b0;
+      end
+      if (k < 8)
+        @(posedge core_clk);
+    end
+    @(posedge core_rst_n);
+    if (taken_edge >= 0 && taken_edge != target_edge)
+      fail($sformatf("%s: the last beat was taken at C%0d", what, taken_edge));
+    if (taken_edge >= 0)
+      $display("%s, reset %0d cycles: taken", what, length);
+    else
+      $display("%s, reset %0d cycles: not taken, valid had fallen", what, length);
+
+    // a tile whose last beats were both taken is done, and one whose last beat was not is lost
+    expect_irq_after_core_reset(taken_edge >= 0, released, what);
+    if (taken_edge >= 0)
+      expect_status(REG_IRQ_STATUS, 32'h1, 32'h3, {" (TILE_DONE, ", what, ")"}, 4);
+    else
+      ahb.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, {" (no TILE_DONE, ", what, ")"});
+    if (!tiles[id].completed)
+      check(tiles[id].dropped, {what, ": the tile was neither completed nor dropped"});
+  endtask
+
+  // the beat that brings a tile past 1,024 points is held until core_clk edge C(target_edge) after core_rst_n falls
+  task automatic cut_beat_across_core_reset(int target_edge);
+    string what;
+    int id;
+    int after;
+    int base;
+    int waited;
+    int length;
+    real taken_time;
+    real released;
+    bit taken_in_reset;
+    what = $sformatf("beat 512 of a 1,026-point tile offered to edge C%0d of a core reset", target_edge);
+    clear_interrupts_and_irq();
+    base = source.accepted_beats;
+    source.hold_at = base + 511;
+    id = send_tile(random_tile($sformatf("cut_at_c%0d", target_edge), 1026));
+    after = send_tile(random_tile($sformatf("after_cut_at_c%0d", target_edge), random_range(1, 9)));
+    waited = 0;
+    while (source.accepted_beats < base + 511 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    source.hold_at = -1;
+    source.pause_after_tile = 1'b1;
+    check(source.accepted_beats == base + 511, {what, ": the first 511 beats were not taken"});
+    core_cycles(random_range(2, 6));
+
+    // valid rises at C(target_edge - 1), so that the beat meets ready first at C(target_edge)
+    length = random_range(16, 25);
+    @(negedge core_clk);
+    if (target_edge == 1)
+      source.hold = 1'b0;
+    @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    released = now_ns() + length * core_period;
+    fork
+      begin
+        #(length * core_period);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    taken_time = -1.0;
+    for (int k = 0; k <= 40 && !(k > 8 && core_rst_n); k++) begin
+      @(negedge core_clk);
+      if (taken_time < 0.0 && source.accepted_beats > base + 511) begin
+        taken_time = $realtime;
+        if (core_rst_n === 1'b0)
+          $display("%s, reset %0d cycles: taken at C%0d", what, length, k);
+      end
+      if (k == target_edge - 2)
+        source.hold = 1'b0;
+      @(posedge core_clk);
+    end
+    if (core_rst_n !== 1'b1)
+      @(posedge core_rst_n);
+    taken_in_reset = taken_time >= 0.0 && taken_time < released;
+    if (!taken_in_reset)
+      $display("%s, reset %0d cycles: not taken in the reset", what, length);
+
+    // a cut taken before the logic is in reset sets the overrun, and one taken after the reset is dropped with the rest
+    expect_irq_after_core_reset(taken_in_reset, released, what);
+    if (taken_in_reset)
+      expect_status(REG_IRQ_STATUS, 32'h2, 32'h3, {" (OVERRUN, ", what, ")"}, 4);
+    else
+      ahb.read_check(REG_IRQ_STATUS, 32'h0, 32'h3, {" (no OVERRUN, ", what, ")"});
+
+    // the rest of the cut tile is dropped, and the next tile is processed as usual
+    source.pause_after_tile = 1'b0;
+    source.hold = 1'b0;
+    wait_tile_done(after, 20000);
+    check(tiles[after].completed, {what, ": the tile after the cut tile did not complete"});
+    fabric_cycles(20);
+    ahb.read_check(REG_IRQ_STATUS, taken_in_reset ? 32'h3 : 32'h1, 32'h3, {" (the next tile's TILE_DONE, ", what, ")"});
+    check(tiles[id].dropped, {what, ": the cut tile was not dropped"});
   endtask
 
   // core reset alone: during ingest, a pass, emission, between tiles and while idle
@@ -301,6 +527,18 @@
       check(tiles[id].chosen == history_last(), $sformatf("core reset %0d ns after a configuration write lost it", step));
     end
 
+    // the last beat of each output stream and the beat that cuts a tile, taken at each edge after the pin falls
+    point_sink.ready_percent = 100;
+    node_sink.ready_percent = 100;
+    ahb.write(REG_CTRL, 32'h3);
+    confirm_config();
+    for (int target_edge = 1; target_edge <= 5; target_edge++) begin
+      last_beat_across_core_reset(1, target_edge);
+      last_beat_across_core_reset(0, target_edge);
+    end
+    for (int target_edge = 1; target_edge <= 5; target_edge++)
+      cut_beat_across_core_reset(target_edge);
+
     // core reset alone just after a tile finished: its TILE_DONE is neither lost nor doubled
     for (int step = 0; step < 12; step++) begin
       core_cycles(100);
@@ -322,6 +560,79 @@
       void'(send_tile(random_tile($sformatf("after_resets%0d", t), random_range(1, 300))));
     wait_tiles(40000);
     expect_statistics();
+  endtask
+
+  // lags of a fabric edge behind core_clk: the two that alternate edges take at fabric phases of 0.05, 0.3, 0.5,
+  // 0.8, 1.0, 1.3, 1.8, 2.0 and 2.2 ns
+  localparam int FABRIC_LAGS_PS [8] = '{50, 250, 300, 450, 550, 750, 800, 950};
+
+  // two ORIGIN_X writes back to back, W0 to W2 being the edges of their phases, then a fabric reset alone whose pin
+  // falls 100 ps after edge W(2 + pin_edge), with W2 lag_ps after a core_clk edge
+  task automatic two_writes_then_fabric_reset(int lag_ps, int pin_edge);
+    string what;
+    config_t settings;
+    int first_write;
+    int second_write;
+    int second_index;
+    int id;
+    int waited;
+    bit error;
+    bit either;
+    logic [31:0] value;
+    real second_end;
+    what = $sformatf("fabric reset falling after W%0d, W2 %0d ps after core_clk", 2 + pin_edge, lag_ps);
+
+    // CTRL and the shift in force and acknowledged
+    settings = make_config(0, 0, 0, 2, random_range(1, 65535));
+    configure(settings, 1'b0);
+    align_fabric(lag_ps);
+    @(negedge fabric_clk);
+    second_end = now_ns() + 3.5 * fabric_period;
+    first_write = ahb.post_write(REG_ORIGIN_X, 32'h1111);
+    second_write = ahb.post_write(REG_ORIGIN_X, 32'h2222);
+    fork
+      begin
+        #(second_end + pin_edge * fabric_period + 0.1 - now_ns());
+        fabric_rst_n = 1'b0;
+        #(8.0 * fabric_period);
+        fabric_rst_n = 1'b1;
+      end
+      begin
+        ahb.wait_done(first_write, error, value);
+        check(!error, {what, ": the first write got ERROR"});
+        ahb.wait_done(second_write, error, value);
+        check(!error, {what, ": the second write got ERROR"});
+      end
+    join
+    second_index = history_last();
+    check(config_history[second_index].origin_x == 16'h2222 && config_history[second_index - 1].origin_x == 16'h1111,
+          {what, ": the bench did not see both writes end"});
+
+    // a write ending at the third or fourth fabric edge of the reset may be undone
+    either = pin_edge < -2;
+
+    // no access until the update has had time to complete
+    fabric_cycles(40);
+    expect_status(REG_STATUS, 32'h0, 32'h2, {" (CONFIG_PENDING, ", what, ")"}, 40);
+    id = send_tile(random_tile($sformatf("two_writes_w%0d_lag%0d", 2 + pin_edge, lag_ps), random_range(17, 40), 16'h2222,
+                               16'h2222 + 7000));
+    waited = 0;
+    while (!tiles[id].started && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!tiles[id].started) begin
+      fail({what, ": pt_in_ready stayed low with a beat offered, so the core lost CTRL.ENABLE"});
+      configure(settings, 1'b0);
+    end else begin
+      wait_tile_done(id, 20000);
+      if (tiles[id].completed && tiles[id].chosen != second_index && !(either && tiles[id].chosen == second_index - 1))
+        fail($sformatf("%s: the core used ORIGIN_X %h, expected 2222%s", what, config_history[tiles[id].chosen].origin_x,
+                       either ? string'(" or 1111") : string'("")));
+      else if (tiles[id].completed)
+        $display("%s: the core used ORIGIN_X %h", what, config_history[tiles[id].chosen].origin_x);
+    end
+    wait_tile_done(id, 20000);
   endtask
 
   // fabric reset alone in each cycle of a configuration and a status handshake
@@ -440,6 +751,11 @@
       ahb.read_check(REG_ORIGIN_Y, {16'd0, written}, 32'hFFFF_FFFF, $sformatf(" (written during a fabric reset, case %0d)", step));
       ahb.read_check(REG_CTRL, 0, 32'hFFFF_FFFF, " (CTRL after a fabric reset)");
     end
+
+    // two writes back to back, then a fabric reset alone, at fabric edges that cover each phase of the fabric clock
+    foreach (FABRIC_LAGS_PS[i])
+      for (int pin_edge = -3; pin_edge <= 2; pin_edge++)
+        two_writes_then_fabric_reset(FABRIC_LAGS_PS[i], pin_edge);
 
     // the configuration written last is the one in force
     configure(random_config(), 1'b1);

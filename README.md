@@ -190,11 +190,17 @@ Open:
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
   transfer that is performed after the reset.
-- The worst-emission tiles alone take 5,504 (the bench's own) and 5,537 (the
-  model's case) cycles. The 5,500 target is on the sustained workload, which
-  meets it, but a stream of such tiles would not.
+- The worst-emission tiles alone take 5,504 (the bench's own tile, 1,387
+  descriptors) and 5,537 (the model's case, 1,469 descriptors) cycles from first
+  beat to last descriptor. The 5,500 target is on the sustained workload. A
+  stream of the model's case at full rate with both outputs ready overlaps each
+  emission with the next tile's ingest and completes a tile every 5,036 core
+  cycles at `QUEUE_DEPTH` 5 (bench run `structured`, `FIGURE
+  worst_stream_tile_cycles`, mean of the last eight of ten tiles, on the RTL of
+  commit 6835f91), against about 5,080 in the specification's cycle budget. No
+  limit is set on this figure.
 - The proofs of mutants 16, 23 and 106 are module-level. Their environment is
-  asserted in simulation of the twelve runs, not proved at the top level.
+  asserted in simulation of every run of the testbench, not proved at the top level.
 
 ## Layout of the repository
 
