@@ -1816,8 +1816,8 @@ inverts the address bit for every bit of the position, which covers the
 mutant.
 
 The bound build of ``tb/bound/run.sh`` also asserts the claim on the emitter of
-the block. In the twelve runs the probe holds bit 1 in 691 cycles and never
-in the 16,359 cycles that read its position.
+the block. In the twelve runs at commit 0c1411f (``make own-bound``) the probe
+holds bit 1 in 711 cycles and never in the 29,295 cycles that read its position.
 
 
 Limits

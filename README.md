@@ -8,6 +8,16 @@ out the sorted points and the node and leaf descriptors of the tree. The block
 is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
+**The layout is not yet signed off for the current RTL.** Commit 6835f91 mends two
+reset faults (interface specification, Resets): a last output beat or a beat that cuts
+a tile, taken at one of the last edges before a core reset, now always reaches
+`IRQ_STATUS`, and no stream port transfers while the core's synchronized reset is
+asserted; and a configuration update in flight is no longer replaced by the register
+file's reset values when a fabric reset alone follows two writes. The databases,
+figures and releases below are of the RTL before that commit (frozen at commit
+6852e11). Run p17, `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` from a clean
+clone of commit 6835f91, builds and signs off both databases again.
+
 The frozen design is **signed off**. Run p11, `make -k signoff NUM_CORES=14
 SIGNOFF_ARGS=--record` from a clean clone of commit 0f85432 with no `build/` folder,
 took the frozen RTL (commit 6852e11, `QUEUE_DEPTH` 5, die 191.16 x 127.44 um) to GDS
