@@ -667,22 +667,27 @@ Outline
 The die is a rectangle near 3:2, wider than tall, at 54% starting utilization of
 standard cells and macros. The floorplan script takes the cell and macro area of
 the synthesized netlist, counting each flop at the size of its scan twin because
-the scan swap follows at once, and sizes the core from it. The core sides are
-rounded up to 1.08 um, a whole number of sites (0.054 um) and rows (0.27 um),
-and the die adds a margin of 1.08 um on every side for the end caps and outer
-rails. ``QUEUE_DEPTH`` is chosen from a trial synthesis and placement on a
-provisional outline, the design is synthesized again, and the outline is then
-sized from that netlist and fixed at RTL freeze. The estimate before any
-synthesis is a core of about 192 x 128 um (see Main sizes and margins).
+the scan swap follows at once. The core was sized from the frozen netlist at 54%
+and 3:2, with its sides rounded up to 1.08 um, a whole number of sites (0.054
+um) and rows (0.27 um), and the die adds a margin of 1.08 um on every side for
+the end caps and outer rails. ``QUEUE_DEPTH`` is chosen from a trial synthesis
+and placement on a provisional outline, the design is synthesized again, and
+the outline is then sized from that netlist and fixed at RTL freeze. The script
+holds that outline and prints the utilization of the netlist it is given. The
+estimate before any synthesis is a core of about 192 x 128 um (see Main sizes
+and margins).
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6852e11, whose ``rtl/`` is unchanged in every later
-commit, with ``QUEUE_DEPTH`` 5. At the floorplan of flow run p2 the frozen
-netlist holds 7,160.2 um2 of standard cells (flops at ``SDFHx1`` size) and
-5,617.9 um2 of macros, which give the frozen outline below. After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 6852e11 with ``QUEUE_DEPTH`` 5. At the floorplan of
+flow run p2 the frozen netlist holds 7,160.2 um2 of standard cells (flops at
+``SDFHx1`` size) and 5,617.9 um2 of macros, which give the frozen outline below.
+After freeze an RTL change needs a reason from a report, a review or a failing
+test, and it keeps the outline. The one change since, commit 6835f91, mends the
+two reset faults that the reset tests of the runs ``core_reset`` and
+``fabric_reset`` show (section Resets). Its netlist is 52 cells larger, and its
+own area would have rounded the core height up by one step.
 
 .. list-table::
    :header-rows: 1

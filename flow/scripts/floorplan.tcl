@@ -20,15 +20,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core near 3:2 at the starting utilization
-set utilization 0.54
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Sides are rounded up to 1.08 um, a whole number of sites (0.054) and rows (0.27).
-set step 1.08
-set core_width [expr {$step * ceil(sqrt($core_area * $aspect) / $step)}]
-set core_height [expr {$step * ceil($core_area / $core_width / $step)}]
+# outline fixed at RTL freeze (specification, RTL freeze)
+# The frozen netlist sized the core at 54% and 3:2, with sides rounded up to 1.08 um.
+# A later netlist keeps it, so that the die, the pins and the floorplan stay the
+# frozen ones; its own area would round the height up by one step.
+set core_width 189.00
+set core_height 125.28
 
 # two rows of margin keep the end caps and the outer rails inside the die
 set margin 1.08
