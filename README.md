@@ -266,7 +266,9 @@ records the figures in `runs/signoff.csv`. The stages can be run one by one with
 `build/flow/`, or `build/flow/NAME` with `RUN=NAME`, and sign-off then takes
 `-D run=NAME`. `make feed-points` writes the sign-off power sources from the
 floorplan and fails if they differ from the committed file. `make vt-eco` is the
-threshold-swap repair of a routed database on its sign-off parasitics. `make eco` is
+threshold-swap repair of a routed database on its sign-off parasitics; no step of
+`make signoff` uses it, and it last ran on run p2's database at commit 37743b7 (run
+record "Threshold-swap repair on run p2"). `make eco` is
 the routed repair stage that `make route-repair` (with leaf buffers for the clock
 pins over 50 ps at TT and the data pins over 300 ps) and `make kit-eco` (with the
 kit update's swaps) run in rounds until `flow/scripts/eco_state.py` reads no slack
