@@ -930,6 +930,14 @@ only in the floorplan session, so the clock nets of run p2 were routed mostly on
 M2 and M3. The fabric clock tree
 is small and serves the south strip.
 
+The global route keeps 20% of every layer's capacity in reserve, not the
+platform's 25%. On the netlist of commit 6835f91 and the frozen outline, the last
+incremental global route after the hold repair of run p18 left five gcells one
+track over at the east edge of SRAM set A and near set B's north end (GRT-0116),
+and the router named 18% as the reserve that would clear them. At 20% the same
+clock-tree database routed globally without overflow, with 574.5 mm of global
+wire against 607.2 mm at 25%.
+
 Latency of run p2
 ~~~~~~~~~~~~~~~~~
 

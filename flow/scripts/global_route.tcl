@@ -11,3 +11,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # routing. Twice the minimum spacing alone routed without overflow on p7's tree.
 create_ndr -name clock_space -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 assign_ndr -ndr clock_space -all_clocks
+
+# capacity margin of the global route
+# At the platform's 25% the final incremental route after hold repair leaves five
+# gcells one track over at the macro edges of the SRAM sets, where the router itself
+# suggests 18%. 20% is kept on every layer.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
