@@ -15,8 +15,12 @@ a tile, taken at one of the last edges before a core reset, now always reaches
 asserted; and a configuration update in flight is no longer replaced by the register
 file's reset values when a fabric reset alone follows two writes. The databases,
 figures and releases below are of the RTL before that commit (frozen at commit
-6852e11). Run p17, `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` from a clean
-clone of commit 6835f91, builds and signs off both databases again.
+6852e11). No database of the current RTL has been signed off: runs p17 and p18,
+`make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` from clean clones of commits
+6835f91 and 49b31cd, stopped before the routed database, first on an outline one row
+pair taller than the frozen one (mended in 49b31cd) and then on five gcells over
+capacity in the global route (mended in dc95469); run record "Runs p17 and p18: make
+signoff on the RTL with the mended resets".
 
 The frozen design is **signed off**. Run p11, `make -k signoff NUM_CORES=14
 SIGNOFF_ARGS=--record` from a clean clone of commit 0f85432 with no `build/` folder,
@@ -139,6 +143,11 @@ environment and observes a hold in every reachable read phase.
 
 Open:
 
+- The layout of the RTL of commit 6835f91: the frozen and the ECO databases must be
+  built by `make signoff` from a clean checkout and signed off again. Run p18's
+  global route at a 20% capacity reserve (commit dc95469) ended without overflow
+  on its clock-tree database; its detailed route was started by hand, and the
+  routed repair, the sign-off and the kit update's ECO have not run.
 - One `make signoff` run: the design is not signed off in that sense, and release
   1.1 is not declared. Run p14 built and signed off both databases in one work
   period, but it stopped at signal 11 in its first routed repair round and was
