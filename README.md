@@ -118,7 +118,7 @@ kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run rec
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the RTL (frozen),
+Closed: the specification and interface, the reference model, the RTL (frozen at 6852e11, changed since only by the reset mend of 6835f91) and its reset tests,
 the testbench with coverage and mutants, constraints in both modes, scan with
 eight chains, routing to GDS, the routed repair, and the frozen database: run p11,
 one clean `make signoff`, gave SIGNOFF PASS with no pending row, and every own
