@@ -83,9 +83,25 @@ above its 40 ps margin, hold +10.0 ps at its 10 ps margin).
 Detailed route
 --------------
 
-The detailed route, fill and the route stage's database were started by hand in the
-same clone at 23:47 (``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``, 15
-threads).
+The detailed route, fill and the route stage's database were then run by hand in the
+same clone (``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``, 15 threads,
+23:47:37 to 01:12:10). The detailed route took 1 h 24 min 14 s (run p14 on the
+frozen RTL: 1 h 24 min 13 s), 25.7 GB at its peak, with nothing else running:
+
+============================  ======================================================
+pass                          markers after it (time)
+============================  ======================================================
+0                             33,197 (18 min 14 s; run p14: 33,998)
+1                             7,138 (25 min 48 s; run p14: 7,381)
+2                             6,069 (18 min 36 s; run p14: 6,703)
+3                             297 (11 min 20 s; run p14: 390)
+4                             19 (3 min 3 s; run p14: 28)
+5, 6                          8, 8
+7                             0
+============================  ======================================================
+
+So the 20% reserve did not load the detailed route: the first-pass markers and the
+route time equal those of the frozen RTL at 25%.
 
 What is open
 ------------
