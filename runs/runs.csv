@@ -41,4 +41,4 @@ p16 frozen,"clean clone of d8556b8 on a newly provided, slower machine: make sig
 x1 ECO trial,"scratch clone of d8556b8 with the access check ahead of the ECO's route: make kit-eco NUM_CORES=13 on a copy of run p16's repaired database","kit update ECO with 386 more nets for their access; third pass past the DRT-1231 point of runs p13 to p15",-,-,-,"incremental, not reported","36,497 and 4,519 router markers after the first two passes",-
 p17 frozen,"clean clone of 6835f91 (mended resets), make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","stopped 27 min into the first detailed routing pass: die 191.16 x 128.52 um, not the frozen outline",-,-,-,0,-,-
 p18 frozen,"clean clone of 49b31cd (frozen outline held), make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","global route stage: GRT-0116 after hold repair, five gcells one track over",-,-,-,"5 gcells, 1 track each",-,-
-p18 global route again,"run p18's clone and clock-tree database, global route script of dc95469 (20% capacity reserve), do-5_1_grt NUM_CORES=15","global route with repair, 0 overflow; detailed route started by hand",+5.3 above the 40 ps margin (global-route estimate),-,+10.0 above the 10 ps margin (estimate),0,-,-
+p18 global route again,"run p18's clone and clock-tree database, global route script of dc95469 (20% capacity reserve), do-5_1_grt NUM_CORES=15","global route with repair (0 overflow), detailed route, one routed repair round, final, sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views, by hand",+30.0,0,+4.2,0,"0 router markers after 8 passes and after the round's 5, 0 judged DRC markers",-

@@ -7,8 +7,9 @@ of commit 6835f91, which mends the two reset faults of the interface specificati
 Resets section. Neither reached a routed database by make. Run p17 was stopped
 because its floorplan was not the frozen outline. Run p18 stopped in its global route
 with five gcells over capacity. The global route of run p18 was then run again from
-its clock-tree database with the change of commit dc95469, and its detailed route
-was started from it by hand. No database of this RTL has been signed off.
+its clock-tree database with the change of commit dc95469, and the rest of the
+frozen half was run from it by hand: its frozen database gives SIGNOFF PASS
+kdtree_builder (27 passed). The kit update's ECO of it has not run.
 
 Run p17: the outline
 --------------------
@@ -103,9 +104,39 @@ pass                          markers after it (time)
 So the 20% reserve did not load the detailed route: the first-pass markers and the
 route time equal those of the frozen RTL at 25%.
 
+Routed repair and frozen sign-off
+---------------------------------
+
+``make route-repair NUM_CORES=15`` in the same clone (01:12:10 to 02:00:45) read 1
+clock pin over 50 ps at TT (worst 57.6 ps) and 1 data net over 300 ps (309.0 ps),
+setup +27.28 ps and hold +3.19 ps before its edits, added 2 data leaf buffers, 49
+repair and 38 hold buffers, and routed 871 nets again (183 touched, 252 at new or
+moved cells, 436 for their access), with markers 4,722 / 228 / 142 / 2 / 0 and 678
+other nets changed by the router. ``eco_state`` then read setup +30.01 ps, hold +4.19
+ps, no slew or capacitance miss, so one round closed it.
+
+``make signoff-frozen-close NUM_CORES=15 SIGNOFF_ARGS=--record`` (02:00:45 to
+02:18:51) gave **SIGNOFF PASS kdtree_builder: 27 passed** (not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record), with the gate-level bench 24 of
+24 on the final netlist, which holds the new reset tests. Recorded figures
+(``runs/signoff_p18.csv``, the clone's ``runs/signoff.csv`` rows of this level):
+setup +30.0 ps, hold +4.2 ps, 59.97 mW, 472,474 um of wire, die 24,361.4 um2,
+``tile_cycles`` 4,540, ``worst_stream_tile_cycles`` 5,036. Own checks in the same
+close, all pass: four-state check (0 unknown on the final netlist), scan shift
+through 8 chains (8,737 flops), SLVT share 7.78% (4,242 of 54,554), insertion delay
+at SS 238.7 to 295.8 ps (mean 264.1 ps), idle power 10.0% (1.498 of 14.996 mW),
+port-register check (worst 38.9 ps at SS, 41.5 ps at FF, none over 50), bound
+testbench (12 runs). The views were built and the six Liberty models and the LEF
+read back (pass).
+
+This frozen database of the current RTL was built in one clone by the steps of
+``make signoff``, but by several commands after the stop, at the clone's commit
+49b31cd with the global route script of dc95469, and its close ran on 15 threads,
+not beside the ECO.
+
 What is open
 ------------
 
-No ``make signoff`` has run at commit dc95469 or later. The routed repair, the final
-stage, the frozen sign-off, the kit update's ECO and its sign-off of this RTL have
-not run, and the README's figures stay those of the RTL before commit 6835f91.
+The kit update's ECO of this frozen database and its sign-off have not run, and no
+single ``make signoff`` has run at commit dc95469 or later. The README's table stays
+that of the RTL before commit 6835f91.

@@ -15,12 +15,17 @@ a tile, taken at one of the last edges before a core reset, now always reaches
 asserted; and a configuration update in flight is no longer replaced by the register
 file's reset values when a fabric reset alone follows two writes. The databases,
 figures and releases below are of the RTL before that commit (frozen at commit
-6852e11). No database of the current RTL has been signed off: runs p17 and p18,
-`make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` from clean clones of commits
-6835f91 and 49b31cd, stopped before the routed database, first on an outline one row
-pair taller than the frozen one (mended in 49b31cd) and then on five gcells over
-capacity in the global route (mended in dc95469); run record "Runs p17 and p18: make
-signoff on the RTL with the mended resets".
+6852e11). For the current RTL, runs p17 and p18, `make signoff NUM_CORES=15
+SIGNOFF_ARGS=--record` from clean clones of commits 6835f91 and 49b31cd, stopped
+before the routed database, first on an outline one row pair taller than the frozen
+one (mended in 49b31cd) and then on five gcells over capacity in the global route
+(mended in dc95469). The rest of run p18's frozen half then ran by hand in its clone
+from the clock-tree database with the global route of dc95469, and its frozen
+database gives **SIGNOFF PASS kdtree_builder: 27 passed** with every own check and
+its views passing (setup +30.0 ps, hold +4.2 ps, 59.97 mW, `runs/signoff_p18.csv`).
+The kit update's ECO of that database has not run, so the current RTL has no signed
+off ECO database and no release; run record "Runs p17 and p18: make signoff on the
+RTL with the mended resets".
 
 The frozen design is **signed off**. Run p11, `make -k signoff NUM_CORES=14
 SIGNOFF_ARGS=--record` from a clean clone of commit 0f85432 with no `build/` folder,
@@ -143,11 +148,12 @@ environment and observes a hold in every reachable read phase.
 
 Open:
 
-- The layout of the RTL of commit 6835f91: the frozen and the ECO databases must be
-  built by `make signoff` from a clean checkout and signed off again. Run p18's
-  global route at a 20% capacity reserve (commit dc95469) ended without overflow
-  on its clock-tree database; its detailed route was started by hand, and the
-  routed repair, the sign-off and the kit update's ECO have not run.
+- The layout of the RTL of commit 6835f91: the kit update's ECO and its sign-off
+  have not run on it, and no single `make signoff` has built both databases at
+  commit dc95469 or later. Run p18's frozen database was signed off after a stop
+  and a resume by hand; its detailed route at a 20% global-route reserve took
+  1 h 24 min at 15 threads with 33,197 first-pass markers, as on the frozen RTL.
+  The table below stays that of the RTL before 6835f91.
 - One `make signoff` run: the design is not signed off in that sense, and release
   1.1 is not declared. Run p14 built and signed off both databases in one work
   period, but it stopped at signal 11 in its first routed repair round and was
