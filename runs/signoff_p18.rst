@@ -56,7 +56,7 @@ horizontal congestion: four at x = 69.5 to 73.0 um and y = 4.0 to 18.0 um, at th
 east edge of SRAM set A near the south edge of the die, and one at (111.2, 104.9) um,
 at the west edge of set B near its north end. The platform keeps 25% of every
 routing layer's capacity in reserve for the detailed route. The same netlist in run
-p17's outline, one row pair taller, had passed the global route.
+p17's outline, 1.08 um (four rows) taller, had passed the global route.
 
 The global route again, at a reserve of 20%
 -------------------------------------------
@@ -138,5 +138,7 @@ What is open
 ------------
 
 The kit update's ECO of this frozen database and its sign-off have not run, and no
-single ``make signoff`` has run at commit dc95469 or later. The README's table stays
+single ``make signoff`` has run at commit dc95469 or later. No layout picture of this
+database was made, and the port arc table of the integration notes was not
+generated from its views. The README's table stays
 that of the RTL before commit 6835f91.

@@ -17,8 +17,8 @@ file's reset values when a fabric reset alone follows two writes. The databases,
 figures and releases below are of the RTL before that commit (frozen at commit
 6852e11). For the current RTL, runs p17 and p18, `make signoff NUM_CORES=15
 SIGNOFF_ARGS=--record` from clean clones of commits 6835f91 and 49b31cd, stopped
-before the routed database, first on an outline one row pair taller than the frozen
-one (mended in 49b31cd) and then on five gcells over capacity in the global route
+before the routed database, first on an outline 1.08 um (four rows) taller than the
+frozen one (mended in 49b31cd) and then on five gcells over capacity in the global route
 (mended in dc95469). The rest of run p18's frozen half then ran by hand in its clone
 from the clock-tree database with the global route of dc95469, and its frozen
 database gives **SIGNOFF PASS kdtree_builder: 27 passed** with every own check and
@@ -123,7 +123,8 @@ kit-checks`, `make own-checks-eco`, `make views-eco`) in the same clone (run rec
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the RTL (frozen at 6852e11, changed since only by the reset mend of 6835f91) and its reset tests,
+Closed: the specification and interface, the reference model, the RTL (frozen at
+6852e11, changed since only by the reset mend of 6835f91) and its reset tests,
 the testbench with coverage and mutants, constraints in both modes, scan with
 eight chains, routing to GDS, the routed repair, and the frozen database: run p11,
 one clean `make signoff`, gave SIGNOFF PASS with no pending row, and every own
@@ -153,7 +154,8 @@ Open:
   commit dc95469 or later. Run p18's frozen database was signed off after a stop
   and a resume by hand; its detailed route at a 20% global-route reserve took
   1 h 24 min at 15 threads with 33,197 first-pass markers, as on the frozen RTL.
-  The table below stays that of the RTL before 6835f91.
+  The table below stays that of the RTL before 6835f91. No layout picture of the
+  new database was made, and the port arc table is still release 1.0's.
 - One `make signoff` run: the design is not signed off in that sense, and release
   1.1 is not declared. Run p14 built and signed off both databases in one work
   period, but it stopped at signal 11 in its first routed repair round and was
