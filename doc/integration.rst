@@ -11,9 +11,10 @@ register behaviour is given in the Gangjin-KDT interface specification, and
 these notes cover what the chip must provide around the block and how it uses
 the hand-off views.
 
-Every figure below names the run that produced it. Run p2 is the routed frozen
-database at present, and its sign-off is not yet clean, so its figures show
-where the block stands rather than what it guarantees.
+The figures below are those of run p19's frozen database, built and signed off
+by one ``make signoff`` from a clean checkout, whose kit update ECO had not ended
+when these notes were written. A figure of another run names it, and the
+figures under Kit update are those of release 1.0.
 
 
 Pins
@@ -29,32 +30,32 @@ Every signal pin lies on the die edge. The north edge has none.
      - edge
      - layer
      - pins
-     - position (run p2)
+     - position (run p19)
    * - ``pt_in_*``
      - west
      - M4
      - 133
-     - y = 56.9 to 114.6 um
+     - y = 54.8 to 114.6 um
    * - ``pt_out_*``
      - east
      - M4
      - 133
-     - y = 17.6 to 76.2 um
+     - y = 17.5 to 76.5 um
    * - ``node_out_*``
      - east
      - M4
      - 67
-     - y = 55.9 to 76.4 um
+     - y = 56.8 to 76.4 um
    * - ``ahb_*``, ``irq``
      - south
      - M5
      - 87
-     - x = 0.8 to 13.3 um
+     - x = 0.8 to 15.4 um
    * - clocks, resets, ``scan_*``
      - south
      - M5
      - 21
-     - x = 1.5 to 177.8 um, ``core_clk`` at x = 95.58 um
+     - x = 5.4 to 175.1 um, ``core_clk`` at x = 95.58 um
 
 The buses keep their bit order along the edge. The exact position, layer and
 order of each pin are in the pin list of the hand-off views. The supply pins
@@ -82,7 +83,7 @@ The block's insertion delay target is
 at most 350 ps at the slow corner, from the ``core_clk`` pin to every register
 and SRAM clock pin.
 
-.. list-table:: Clock arrival at the registers, run p2 (ps)
+.. list-table:: Clock arrival at the registers, run p19 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -91,39 +92,39 @@ and SRAM clock pin.
      - TT
      - FF
    * - ``core_clk`` mean, sign-off (``BUFx4`` at the pin)
-     - 316.2
-     - 245.7
-     - 210.6
+     - 264.2
+     - 203.6
+     - 173.6
    * - ``core_clk`` mean, timing views (ideal edge at the pin)
-     - 287.0
-     - 229.2
-     - 199.8
+     - 234.4
+     - 186.8
+     - 162.7
    * - ``core_clk`` clock-tree path of the views, rising edge, early to late
-     - 224.6 to 355.3
-     - 174.2 to 293.6
-     - 148.0 to 263.1
+     - 202.2 to 275.1
+     - 160.3 to 226.0
+     - 136.7 to 202.2
    * - ``fabric_clk`` mean, sign-off (``BUFx4`` at the pin)
-     - 82.2
-     - 63.0
-     - 53.5
+     - 84.9
+     - 65.4
+     - 55.6
    * - ``fabric_clk`` mean, timing views (ideal edge at the pin)
-     - 65.9
-     - 53.1
-     - 46.7
+     - 69.5
+     - 56.0
+     - 49.2
 
 The sign-off constraints drive every input, the clock pins included, from a
-``BUFx4``, which adds about 29 ps at SS. The timing views are made without that
+``BUFx4``, which adds about 30 ps at SS. The timing views are made without that
 driver, so the chip adds its own clock buffer's delay once. At SS the
-project's insertion-delay measurement on run p2 (midway between early and late
-arrival, with the sign-off driver) gives 260.1 to 374.7 ps with a mean of
-316.2 ps. The latest arrivals, at the scatter queues and the emitter, are over
-the 350 ps target, so run p2 does not yet meet it.
+project's insertion-delay measurement on run p19 (midway between early and late
+arrival, with the sign-off driver) gives 238.7 to 295.8 ps with a mean of
+264.1 ps, within the 350 ps target. The latest arrivals are at a scatter
+conflict queue, where the late arrival with OCV is 320.8 ps.
 
 The port registers sit near the mean arrival, and the budgets take their
 spread as part of the block's share. Sign-off allows 50 ps on ``core_clk`` and
-125 ps on ``fabric_clk``. In run p2 the spread at SS is 4.5 ps on
-``fabric_clk`` and 52.7 ps on ``core_clk``, where one register
-(``emitter.done``) sits 52.7 ps after the mean.
+125 ps on ``fabric_clk``. In run p19 the port register furthest from the mean
+at SS is 18.6 ps early on ``core_clk`` (``emitter.point_skid[39]``) and 4.0 ps
+late on ``fabric_clk``.
 
 
 Resets
@@ -224,14 +225,14 @@ minimum delays are 0, so a neighbour must meet hold against the mean clock
 arrival with no help from the block. Sign-off loads the west outputs with 4 fF
 and every other output with 10 fF.
 
-In run p2 the worst output path has 160.3 ps of setup slack at SS
-(``pt_out_data[36]``), and the worst output hold slack is 50.7 ps at FF
-(``ahb_hrdata[26]``). The run's setup and hold misses in function mode lie
-inside the block, and those of shift mode at the scan inputs are given under
-Scan.
+In run p19 the worst output path in ``func`` has 193.8 ps of setup slack at SS
+(``pt_out_data[32]``), and the worst output hold slack is 42.9 ps at FF
+(``node_out_data[60]``). The run meets setup and hold in both modes at every
+corner, with worst slacks of 30.0 ps for setup at SS and 4.2 ps for hold at
+FF, both on paths inside the block.
 
 The table below gives the arcs at the block's pins in the ``func`` timing
-views of release 1.0's frozen database (run p12), and is generated from those
+views of run p19's frozen database, and is generated from those
 views by ``make port-arcs``. Setup and hold count from the ``core_clk`` or
 ``fabric_clk`` pin with the block's clock tree included, and each arc is the
 worst over the registers behind its port. Each setup or hold figure is the
@@ -300,7 +301,7 @@ on top of the block's, and the two share the rail's budget. Where the
 accelerator's budget for a rail is the same 2%, the chip keeps the rest, as in
 the last column.
 
-.. list-table:: Static IR drop, run p2, estimate (SRAMs at 3 mW)
+.. list-table:: Static IR drop, run p19, estimate (SRAMs at 3 mW)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -309,20 +310,20 @@ the last column.
      - at
      - left of 2% for the chip
    * - VDD
-     - 1.00% (7.0 mV)
-     - a clock buffer at (63.7, 108.3) um
-     - 1.00% (7.0 mV)
+     - 0.96% (6.7 mV)
+     - a hold buffer at (147.9, 106.1) um
+     - 1.04% (7.3 mV)
    * - VSS
-     - 1.82% (12.7 mV)
+     - 1.84% (12.9 mV)
      - SRAM ``banks[0]`` at (26.8, 41.4) um
-     - 0.18% (1.3 mV)
+     - 0.16% (1.1 mV)
 
-Run p2 leaves the chip little of the VSS budget.
+Run p19 leaves the chip little of the VSS budget.
 
-In run p2 the whole block takes 59.97 mW on the sustained workload at TT, of
+In run p19 the whole block takes 59.97 mW on the sustained workload at TT, of
 which 44.98 mW is the SRAMs (an estimate, from the typical-only SRAM view and
 the 3 mW a macro). Idle standard-cell power, with both clocks running and no
-tile, is 1.423 mW against 14.988 mW at full load, 9.5% (the limit is 15%).
+tile, is 1.498 mW against 14.996 mW at full load, 10.0% (the limit is 15%).
 
 
 Scan
@@ -335,7 +336,7 @@ whole chain inverts depends on its length and on the inverters between stages.
 The chain order and the polarity at each flop are written with the hand-off
 views.
 
-.. list-table:: Scan chains, run p2
+.. list-table:: Scan chains, run p19
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -349,18 +350,19 @@ views.
      - not inverted
    * - 6
      - ``core_clk``
-     - 1,195
-     - inverted
+     - 1,196
+     - not inverted
    * - 7
      - ``fabric_clk``
-     - 272
-     - not inverted
+     - 341
+     - inverted
 
 The scan ports are timed in shift mode at 2.5 ns each way against the mean
-clock arrival, with a minimum delay of 0. In run p2 the first flops of the
-chains miss hold from ``scan_in`` by 65.5 ps at SS, 54.2 ps at TT and 47.7 ps
-at FF, so with that database the chip must change ``scan_in`` at least that
-long after the mean clock arrival.
+clock arrival, with a minimum delay of 0. In run p19 the hold slack from
+``scan_in`` to the first flop of each chain is at least 38.6 ps at SS, 20.9 ps
+at TT and 12.1 ps at FF, in each case at ``scan_in[7]``. The chip can
+therefore change ``scan_in`` at the mean clock arrival. The worst output hold
+slack in shift mode is 41.9 ps at FF (``scan_out[7]``).
 
 
 Hand-off views
@@ -388,8 +390,8 @@ database and its sign-off parasitics, and checks each view by reading it back.
 ``VIEWS_SPEF_DIR`` (the sign-off parasitics, one ``CORNER.spef`` a corner) and
 ``VIEWS_OUT``. Make stops unless the database and the mode constraints are
 those that the sign-off report beside the parasitics (``VIEWS_REPORT``) was run
-on. One database takes about 12 minutes on two threads, most of it in the six
-timing-model sessions.
+on. One database takes about 5 minutes on two threads (run p19), most of it in
+the six timing-model sessions.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +441,17 @@ The models must be read with the following in mind:
 * The models hold no OCV. The chip's own derates on the block's arcs stand for
   it.
 * A clock-to-output arc gives the latest arrival for both early and late. In run
-  p2 the earliest arrival at an output is up to 20.1 ps before the model's at FF
-  (34.2 ps with 5% OCV), at ``pt_out_valid``, so hold at the receivers must
+  p18 the earliest arrival at an output is up to 17.3 ps before the model's at
+  FF (28.9 ps with 5% OCV), at ``pt_out_valid``, so hold at the receivers must
   keep that margin.
 * The ``func`` models hold ``scan_en`` at 0. They carry no arc on ``scan_in`` or
   ``scan_en``, and the ``scan_out`` arcs that they do carry are not timed in
   ``func``. The ``shift`` models time the chains at the shift budgets.
 * The reset pins carry setup arcs from the block's 1 ns wire bound. They are
   asynchronous and are not timed against the clocks at the chip.
+* The 30 output bits that the design holds constant and the 18 input bits that
+  it does not read (``pt_in_keep[0]``, ``ahb_htrans[0]`` and
+  ``ahb_hwdata[31:16]``) carry no arc.
 * ``VDD`` and ``VSS`` appear in the Liberty as inputs without arcs.
 * The three SPEF files are alike, since one set of extraction rules serves every
   ASAP7 corner.
@@ -459,13 +464,14 @@ Make checks that the abstract reads back in OpenROAD over the technology LEF,
 with every pin of the pin list at its position and layer and ``VDD`` and
 ``VSS`` as supply pins. It reads each Liberty back in OpenSTA, checks that every
 port of the pin list is in it, and times one input and one output through it in
-a wrapper. For run p2 all of these passed, the pin list holds all 441 signal
+a wrapper. For run p19 all of these passed, the pin list holds all 441 signal
 ports, the netlist equals the one that sign-off exports from the same database,
-and the chain order agrees with the chains that the scan shift simulation
-traced. Against flat timing of the layout without drivers, loads and OCV, the FF
-model's clock-to-output equalled the latest arrival at every output, and at SS
-the setup and hold arcs of ``pt_in_valid`` and ``pt_in_data[5]`` equalled
-their port paths.
+and the length, polarity and end flops of each chain agree with the chain that
+the scan shift simulation traced. Against flat timing of the layout without
+drivers, loads and OCV, the FF model's clock-to-output equalled the latest
+arrival within 0.01 ps at each of the 204 outputs that ``func`` times (all but
+``scan_out``), and at SS the setup and hold arcs of ``pt_in_valid`` and
+``pt_in_data[5]`` equalled their port paths.
 
 The SRAM has a typical-only Liberty view, derated by 10% each way in sign-off,
 so every figure that depends on it is an estimate. These are the SRAM access

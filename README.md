@@ -9,23 +9,18 @@ is closed flat in ASAP7 at 1.0 GHz (`core_clk`) with a 400 MHz AHB-Lite
 register port (`fabric_clk`), as one level named `kdtree_builder`.
 
 **The layout is not yet signed off for the current RTL.** Commit 6835f91 mends two
-reset faults (interface specification, Resets): a last output beat or a beat that cuts
-a tile, taken at one of the last edges before a core reset, now always reaches
-`IRQ_STATUS`, and no stream port transfers while the core's synchronized reset is
-asserted; and a configuration update in flight is no longer replaced by the register
-file's reset values when a fabric reset alone follows two writes. The databases,
-figures and releases below are of the RTL before that commit (frozen at commit
-6852e11). For the current RTL, runs p17 and p18, `make signoff NUM_CORES=15
-SIGNOFF_ARGS=--record` from clean clones of commits 6835f91 and 49b31cd, stopped
-before the routed database, first on an outline 1.08 um (four rows) taller than the
-frozen one (mended in 49b31cd) and then on five gcells over capacity in the global route
-(mended in dc95469). The rest of run p18's frozen half then ran by hand in its clone
-from the clock-tree database with the global route of dc95469, and its frozen
-database gives **SIGNOFF PASS kdtree_builder: 27 passed** with every own check and
-its views passing (setup +30.0 ps, hold +4.2 ps, 59.97 mW, `runs/signoff_p18.csv`).
-The kit update's ECO of that database has not run, so the current RTL has no signed
-off ECO database and no release; run record "Runs p17 and p18: make signoff on the
-RTL with the mended resets".
+reset faults (interface specification, Resets). Run p19, `make signoff NUM_CORES=15
+SIGNOFF_ARGS=--record` from a clean clone of commit 8854f70 with an empty `build/`
+folder, built the frozen database of the current RTL without a stop, and its sign-off in
+the same make run gives **SIGNOFF PASS kdtree_builder: 27 passed** with every own check
+and its views passing (setup +30.0 ps at SS, hold +4.2 ps at FF, 59.97 mW). The kit
+update's ECO of that database was still running in the same make run when this was
+written, so the current RTL has no signed-off ECO database and no release yet. The port
+arc table of the integration notes and the figures of the integration notes are of run
+p19's frozen database. The table below and the releases are of the RTL before 6835f91
+(frozen at commit 6852e11).
+
+![layout of run p19's frozen database: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/signoff_p19_frozen.png)
 
 The frozen design is **signed off**. Run p11, `make -k signoff NUM_CORES=14
 SIGNOFF_ARGS=--record` from a clean clone of commit 0f85432 with no `build/` folder,
@@ -71,8 +66,6 @@ make run (**SIGNOFF PASS kdtree_builder: 27 passed**, figures equal to run p14's
 checks and views passing), but that machine did the work 1.3 to 1.45 times as slowly
 as run p14's, so its ECO half was stopped at the start and its cores went to a trial
 of the ECO's route.
-
-![layout of run p11 after the routed repair: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/route_p11.png)
 
 ## Targets and results
 
@@ -135,7 +128,7 @@ the new capacitance with every own check and the kit checks passing (run p12), a
 the views of both databases are built; they are release 1.0. The port-register check
 is not run on the ECO database, since it reads the tree stage's database, which the
 ECO copies from the frozen run; the ECO column's port skew is its sign-off figure.
-The port arc table of the integration notes is generated from release 1.0's frozen
+The port arc table of the integration notes is generated from run p19's frozen
 views (`make port-arcs`).
 The clock tree's designed top (specification, Clocking) brought the clock pins over
 60 ps from 90 to 9, the insertion delay from 375 ps to 332 ps and the port skew
@@ -149,13 +142,9 @@ environment and observes a hold in every reachable read phase.
 
 Open:
 
-- The layout of the RTL of commit 6835f91: the kit update's ECO and its sign-off
-  have not run on it, and no single `make signoff` has built both databases at
-  commit dc95469 or later. Run p18's frozen database was signed off after a stop
-  and a resume by hand; its detailed route at a 20% global-route reserve took
-  1 h 24 min at 15 threads with 33,197 first-pass markers, as on the frozen RTL.
-  The table below stays that of the RTL before 6835f91. No layout picture of the
-  new database was made, and the port arc table is still release 1.0's.
+- The layout of the RTL of commit 6835f91: run p19's kit update ECO and its
+  sign-off had not ended when this was written. The table below stays that of the
+  RTL before 6835f91.
 - One `make signoff` run: the design is not signed off in that sense, and release
   1.1 is not declared. Run p14 built and signed off both databases in one work
   period, but it stopped at signal 11 in its first routed repair round and was
