@@ -11,10 +11,11 @@ register behaviour is given in the Gangjin-KDT interface specification, and
 these notes cover what the chip must provide around the block and how it uses
 the hand-off views.
 
-The figures below are those of run p19's frozen database, built and signed off
-by one ``make signoff`` from a clean checkout, whose kit update ECO had not ended
-when these notes were written. A figure of another run names it, and the
-figures under Kit update are those of release 1.0.
+The figures below are those of run p19, one ``make signoff`` from a clean
+checkout, which built the frozen database and the kit update's ECO database and
+signed off both. They are of the frozen database unless the text says otherwise,
+and the ECO's differences are given under Kit update. A figure of another run
+names it.
 
 
 Pins
@@ -490,11 +491,11 @@ registers and the function, so the ECO views replace the frozen views one for
 one. Its timing views are made from its own sign-off parasitics at the new
 capacitance, and the chip should time against those once they are handed off.
 
-Release 1.0 is run p12's frozen database, whose sign-off figures equal run p11's, and the ECO
-database that ``make kit-eco`` built from it (run record "Run p12: the kit update's
-ECO on a make-built frozen database"). The ECO swapped 7,353 x1 inverters for
-``INVx2`` one for one and added 163 buffers, and both databases gave SIGNOFF PASS.
-Against the frozen views the ECO views differ as follows:
+Release 1.1 is run p19's frozen database and the ECO database that ``make
+kit-eco`` built from it in the same ``make signoff`` run (run record "Run p19:
+make signoff from a clean checkout"). The ECO swapped 7,158 x1 inverters for
+``INVx2`` one for one and added 153 buffers, and both databases gave SIGNOFF
+PASS. Against the frozen views the ECO views differ as follows:
 
 .. list-table::
    :header-rows: 1
@@ -504,27 +505,26 @@ Against the frozen views the ECO views differ as follows:
      - frozen
      - ECO
    * - ``core_clk`` mean arrival of the models, SS / TT / FF
-     - 232.9 / 184.8 / 160.4 ps
-     - 236.2 / 187.4 / 162.6 ps
+     - 234.4 / 186.8 / 162.7 ps
+     - 238.0 / 189.6 / 165.1 ps
    * - ``fabric_clk`` mean arrival of the models, SS / TT / FF
-     - 67.9 / 55.0 / 48.7 ps
-     - 68.4 / 55.5 / 49.1 ps
+     - 69.5 / 56.0 / 49.2 ps
+     - 70.0 / 56.4 / 49.6 ps
    * - ``core_clk`` insertion delay at the clock pins, SS
-     - 242.3 to 315.2 ps
-     - 246.4 to 323.4 ps
+     - 238.7 to 295.8 ps
+     - 243.0 to 301.1 ps
    * - port-register skew (sign-off, SS)
-     - 19.3 ps
-     - 19.2 ps
+     - 18.6 ps
+     - 18.7 ps
+   * - worst setup at SS and hold at FF (sign-off)
+     - +30.0 ps and +4.2 ps
+     - +15.7 ps and +5.5 ps
    * - static IR drop (sign-off, bump feed points)
      - 1.84%
-     - 1.87%
+     - 1.85%
    * - power at TT on the workload
-     - 60.3 mW
-     - 60.6 mW
+     - 59.97 mW
+     - 60.30 mW
 
-Both databases were built by make at one commit, but not by one ``make signoff``
-run, which is longer than a work period on the machine that built them, so the
-design is not signed off in that sense. The table in Port timing above is generated
-from the frozen views of this release.
-Run p10's ECO views (run record "Run p10: the second round of the routed repair and
-the kit update's ECO") are superseded.
+The table in Port timing above is generated from the frozen views of this
+release. Release 1.0 (run p12, the RTL before the reset mend) is superseded.
