@@ -27,7 +27,7 @@ the run record "Run p19: make signoff from a clean checkout".
 Both columns are run p19 at commit 8854f70. The frozen column is its sign-off
 `signoff run signoff/kdtree_builder.toml` and `make own-checks`, the ECO column
 `signoff run signoff/kdtree_builder_eco.toml`, `make kit-checks` and `make
-own-checks-eco`, all in that make run.
+own-checks-eco`, all in that make run, and `make kit-margin` run beside it.
 
 | target | limit | frozen database | kit-update ECO, new capacitance | from |
 |---|---|---|---|---|
@@ -58,9 +58,9 @@ own-checks-eco`, all in that make run.
 | scan shift through every chain | every bit right | 0 wrong on 8 chains (8,737 flops) | 0 wrong on 8 chains | `scan_shift.sh` on the final netlist |
 | coverage of lines and branches | 90% | 99.4% and 98.9% | the same RTL | sign-off |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | the same RTL | sign-off |
-| surviving mutants | proved or killed | 16, 23 and 106 proved at module level, their environment asserted in all 12 runs of the bound testbench | the same | `make mutant-proofs`; `make own-bound` |
+| surviving mutants | proved or killed | 16, 23 and 106 proved at module level (`make mutant-proofs` at commit 6835f91), their environment asserted in all 12 runs of the bound testbench | the same | `make mutant-proofs`; `make own-bound` |
 | hold begun in every reachable read phase | all 10 | `make own-bound` passes (12 runs) | the same | `make own-bound` |
-| setup at SS after the kit update's capacitance | margin measured | +30.0 ps with the installed rules, +4.2 ps with the updated ones (`make kit-margin` on the frozen database) | +15.7 ps after the ECO | `make kit-margin`; sign-off |
+| setup at SS after the kit update's capacitance | margin measured | +30.0 ps with the installed rules, +4.2 ps with the updated ones (`make kit-margin` on the frozen database, run beside the ECO) | +15.7 ps after the ECO | `make kit-margin`; sign-off |
 | banned cells of the kit update | none in the ECO netlist | 7,158 found by the ECO's swap step | none | `banned_cells.py` |
 | changed instances besides one-for-one swaps | under 6% of the frozen instances | - | 158 (0.29% of 54,562 frozen instances); sign-off goal 153 added and removed (at most 3,282) | `eco_count.py`; sign-off goal |
 
@@ -88,8 +88,9 @@ Open:
   stage lists them. Held nets (`ECO_HOLD_NETS=1`) would stop that, but they stalled
   the router at 74 markers in run p12 and did not shorten its first passes, so
   they are off.
-- `make signoff` took 5 h 7 min in run p19. Earlier runs of the same steps took up
-  to 1.45 times as long on other machines, so the run time depends on the machine.
+- `make signoff` took 5 h 7 min in run p19. On another machine run p16 took 1.3 to
+  1.45 times as long as run p14 for the same steps, so the run time depends on the
+  machine.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
   cycle during the power-up fabric reset (integration notes, Resets); an
   interconnect that feeds `ahb_hreadyout` straight back can start with a held
