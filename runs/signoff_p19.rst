@@ -5,36 +5,36 @@ Run p19 is ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--record`` in a clean clone 
 commit 8854f70, with ``build/`` a link to a new, empty folder under ``/var/cache``,
 started at 02:47:38 at the start of a work period with nothing else running on the
 machine. It is the first run of the RTL with the mended resets (commit 6835f91) that
-builds both databases by one make command without a stop. It gave **SIGNOFF PASS kdtree_builder: 27 passed** and **SIGNOFF PASS
-kdtree_builder_eco: 28 passed**, with the kit checks, every own check and the views
+builds both databases by one make command without a stop. It gave **SIGNOFF PASS
+kdtree_builder: 27 passed** and **SIGNOFF PASS kdtree_builder_eco: 28 passed**, with the kit checks, every own check and the views
 of both databases passing, and ended with ``make exit 0`` after 5 h 7 min 2 s. Its
 recorded figures are ``runs/signoff_p19.csv`` (the clone's ``runs/signoff.csv``).
 
 Step times
 ----------
 
-==========================================  ==================  ===========  ========
-step                                        time                elapsed      threads
-==========================================  ==================  ===========  ========
-synthesis                                   02:47:41-02:49:39   1 min 58 s   1
-floorplan and feed points                   02:49:39-02:50:38   59 s         15
-placement                                   02:50:38-02:57:34   6 min 56 s   15
-clock tree                                  02:57:34-03:00:37   3 min 3 s    15
-global route with repair                    03:00:37-03:08:03   7 min 26 s   15
-detailed route and fill                     03:08:03-04:47:21   1 h 39 min   15
-routed repair, one round                    04:47:21-05:44:06   56 min 45 s  15
-frozen close: final, sign-off, own checks,  05:44:06-07:05:59   1 h 21 min    2
-views (beside the ECO)
-kit update's ECO to GDS                     05:44:06-07:39:50  1 h 55 min   13
-ECO close: sign-off, kit checks, own        07:39:50-07:54:40 14 min 50 s    15
+==========================================  ==================  ============  =======
+step                                        time                elapsed       threads
+==========================================  ==================  ============  =======
+synthesis                                   02:47:41-02:49:39   1 min 58 s    1
+floorplan and feed points                   02:49:39-02:50:38   59 s          15
+placement                                   02:50:38-02:57:34   6 min 56 s    15
+clock tree                                  02:57:34-03:00:37   3 min 3 s     15
+global route with repair                    03:00:37-03:08:03   7 min 26 s    15
+detailed route and fill                     03:08:03-04:47:21   1 h 39 min    15
+routed repair, one round                    04:47:21-05:44:06   56 min 45 s   15
+frozen close: final, sign-off, own          05:44:06-07:05:59   1 h 21 min    2
+checks, views (beside the ECO)
+kit update's ECO to GDS                     05:44:06-07:39:50   1 h 55 min    13
+ECO close: sign-off, kit checks, own        07:39:50-07:54:40   14 min 50 s   15
 checks, views
-whole run                                   02:47:38-07:54:40      5 h 7 min
-==========================================  ==================  ===========  ========
+whole run                                   02:47:38-07:54:40   5 h 7 min
+==========================================  ==================  ============  =======
 
 Frozen database
 ---------------
 
-The frozen half repeats run p18's steps at the same commit of the flow, and gives
+The frozen half repeats run p18's steps with the same flow scripts, and gives
 the same results at each stage: 574,546 um of global route with 148 repair
 buffers, the detailed route's markers 33,197 / 7,138 / 6,069 / 297 / 19 / 8 / 8 / 0
 after its eight passes (25,971,332 KB at its peak), and the routed repair's one round with
@@ -52,8 +52,9 @@ own-checks views-frozen`` as one job (to 07:05:59)::
 
     SIGNOFF PASS kdtree_builder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every figure of its report equals run p18's (the two ``report.json`` files give the
-same figures, checks and item texts): setup +30.0 / +160.4 / +229.0 ps and hold
+Its report equals run p18's: of the 133 figures of the two ``report.json`` files only
+the RTL simulation time differs, and all 255 check items have the same status and
+text: setup +30.0 / +160.4 / +229.0 ps and hold
 +25.3 / +11.6 / +4.2 ps in func at SS / TT / FF, setup in shift +604.1 ps at SS,
 worst slew 281.5 ps and capacitance 15.54 of 23.04 fF, clock slew 46.7 ps at TT,
 port skew 18.6 ps on ``core_clk`` at SS, IR drop 1.84% (VSS), 59.97 mW, 54,554
