@@ -442,7 +442,7 @@ The models must be read with the following in mind:
 * The models hold no OCV. The chip's own derates on the block's arcs stand for
   it.
 * A clock-to-output arc gives the latest arrival for both early and late. In run
-  p18 the earliest arrival at an output is up to 17.3 ps before the model's at
+  p19 the earliest arrival at an output is up to 17.3 ps before the model's at
   FF (28.9 ps with 5% OCV), at ``pt_out_valid``, so hold at the receivers must
   keep that margin.
 * The ``func`` models hold ``scan_en`` at 0. They carry no arc on ``scan_in`` or

@@ -6,8 +6,8 @@ commit 8854f70, with ``build/`` a link to a new, empty folder under ``/var/cache
 started at 02:47:38 at the start of a work period with nothing else running on the
 machine. It is the first run of the RTL with the mended resets (commit 6835f91) that
 builds both databases by one make command without a stop. It gave **SIGNOFF PASS
-kdtree_builder: 27 passed** and **SIGNOFF PASS kdtree_builder_eco: 28 passed**, with the kit checks, every own check and the views
-of both databases passing, and ended with ``make exit 0`` after 5 h 7 min 2 s. Its
+kdtree_builder: 27 passed** and **SIGNOFF PASS kdtree_builder_eco: 28 passed**,
+with the kit checks, every own check and the views of both databases passing, and ended with ``make exit 0`` after 5 h 7 min 2 s. Its
 recorded figures are ``runs/signoff_p19.csv`` (the clone's ``runs/signoff.csv``).
 
 Step times
@@ -97,8 +97,8 @@ runs), four-state check, scan shift through 8 chains, SLVT share 7.77% (4,252 of
 (1.506 of 15.309 mW). The port-register check is left out on the ECO database, as
 ``make own-checks-eco`` says. The ECO views were built and read back (pass).
 
-Beside the ECO, once the frozen close had ended, two jobs ran on the two free
-threads: a clean-clone CI check of commit f6ab786 (``.ci/run``, 3 threads, nice 10,
+Beside the ECO, once the frozen close had freed its two threads, two jobs ran: a
+clean-clone CI check of commit f6ab786 (``.ci/run``, 3 threads, nice 10,
 07:12 to 07:30, passed in 1,057 s) and ``make kit-margin NUM_CORES=2`` on the frozen
 database (07:30:21 to 07:34:48)::
 

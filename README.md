@@ -16,8 +16,8 @@ one make run of 5 h 7 min and gave **SIGNOFF PASS kdtree_builder: 27 passed** an
 **SIGNOFF PASS kdtree_builder_eco: 28 passed**, with the kit checks, every own
 check and the views of both databases passing and no pending row
 (`signoff/pending` is empty). The two databases and their views are release 1.1
-(integration notes, Kit update). Commits after 8854f70 change only documents,
-run records and the layout picture. Its figures are in `runs/signoff_p19.csv` and in
+(integration notes, Kit update). Commits after 8854f70 change only documents
+and the files of `runs/`. Its figures are in `runs/signoff_p19.csv` and in
 the run record "Run p19: make signoff from a clean checkout".
 
 ![layout of run p19's frozen database: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/signoff_p19_frozen.png)
