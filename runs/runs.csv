@@ -45,3 +45,4 @@ p18 global route again,"run p18's clone and clock-tree database, global route sc
 p19 frozen,"clean clone of 8854f70, make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views, in one make run",+30.0,0,+4.2,0,"0 router markers after 8 passes and after the round's 5, 0 judged DRC markers",7626
 p19 ECO,"the same make run: make kit-eco NUM_CORES=13 on a copy of run p19's frozen database, then make signoff-eco-close","kit update ECO to GDS, sign-off (SIGNOFF PASS, 28 checks), kit checks, own checks (all pass) and views",+15.7,0,+5.5,"incremental, not reported","0 router markers after 8 passes, 0 judged DRC markers",7746
 p20 frozen,"clean clone of d51226b on a newly provided machine (signoff 1.6d), make signoff NUM_CORES=15 SIGNOFF_ARGS=--record","route stage, one routed repair round, final, whole sign-off (SIGNOFF PASS, 27 checks), own checks (all pass) and views, in one make run; figures equal to run p19's",+30.0,0,+4.2,0,"0 router markers after 8 passes and after the round's 5, 0 judged DRC markers",7626
+p20 ECO,"the same make run: make kit-eco NUM_CORES=13 on a copy of run p20's frozen database, then make signoff-eco-close","kit update ECO to GDS, sign-off (SIGNOFF PASS, 28 checks), kit checks, own checks (all pass) and views; figures equal to run p19's",+15.7,0,+5.5,"incremental, not reported","0 router markers after 8 passes, 0 judged DRC markers",7746

@@ -18,9 +18,15 @@ check and the views of both databases passing and no pending row
 (`signoff/pending` is empty). The two databases and their views are release 1.1
 (integration notes, Kit update). Commits after 8854f70 change only documents
 and the files of `runs/`. Its figures are in `runs/signoff_p19.csv` and in
-the run record "Run p19: make signoff from a clean checkout".
+the run record "Run p19: make signoff from a clean checkout". Run p20, the same
+command from a clean clone of d51226b on a newly provided machine with `signoff`
+1.6d, rebuilt both databases in 5 h 23 min and gave both verdicts again with every
+recorded figure equal to run p19's (run record "Run p20: make signoff again from a
+clean checkout, on a newly provided machine").
 
 ![layout of run p19's frozen database: the SRAM sets as column pairs around their channels, scatter between them, ingest west and emitter east](runs/signoff_p19_frozen.png)
+
+![layout of run p20's ECO database, drawn the same way](runs/signoff_p20_eco.png)
 
 ## Targets and results
 
@@ -88,7 +94,8 @@ Open:
   stage lists them. Held nets (`ECO_HOLD_NETS=1`) would stop that, but they stalled
   the router at 74 markers in run p12 and did not shorten its first passes, so
   they are off.
-- `make signoff` took 5 h 7 min in run p19. On another machine run p16 took 1.3 to
+- `make signoff` took 5 h 7 min in run p19 and 5 h 23 min in run p20 (with a CI
+  check beside its first 24 min). On another machine run p16 took 1.3 to
   1.45 times as long as run p14 for the same steps, so the run time depends on the
   machine.
 - The block depends on the chip's interconnect driving `ahb_hready` high for a
