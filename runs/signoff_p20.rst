@@ -90,7 +90,7 @@ built and read back (pass). The make run ended with ``make exit 0``.
 Layout pictures
 ---------------
 
-``make picture`` drew both final databases after the run. The frozen one is
+``make picture`` drew both final databases once the ECO stage had ended (19:40). The frozen one is
 byte-for-byte the picture committed from run p19 (``runs/signoff_p19_frozen.png``).
 The ECO database's picture is ``runs/signoff_p20_eco.png``, with the outline and
 SRAM columns of the frozen picture.
