@@ -8,8 +8,9 @@ RTL, constraints and flow scripts are those of run p19 (commit 8854f70): the com
 between them change only documents and the files of ``runs/``. The run rebuilds both
 databases from committed files and judges them again with this machine's sign-off
 command. For its first 24 min a clean-clone CI check of d51226b (``.ci/run``, 3
-threads, nice 10, passed in 1,405 s) ran beside it, and a second one, of commit 51a9576 (the record of the frozen half),
-ran beside the ECO from 19:06 (passed in 1,207 s).
+threads, nice 10, passed in 1,405 s) ran beside it, and a second one, of commit
+51a9576 (the record of the frozen half), ran beside the ECO from 19:06 (passed in
+1,207 s).
 
 Step times
 ----------
@@ -40,9 +41,8 @@ Frozen database
 
 Every stage gave run p19's result: the detailed route's markers 33,197 / 7,138 /
 6,069 / 297 / 19 / 8 / 8 / 0 after its eight passes (the first two 22 min 57 s and
-29 min 28 s),
-and the routed repair's one round ended with ``eco_state`` reading setup +30.01 ps
-and hold +4.19 ps, no slew or capacitance miss.
+29 min 28 s), and the routed repair's one round ended with ``eco_state``
+reading setup +30.01 ps and hold +4.19 ps, no slew or capacitance miss.
 
 The frozen close ran on 2 threads beside the ECO: the final stage to GDS, ``signoff
 run signoff/kdtree_builder.toml -j 2 --out build/signoff/kdtree_builder --record``,
@@ -90,8 +90,9 @@ built and read back (pass). The make run ended with ``make exit 0``.
 Layout pictures
 ---------------
 
-``make picture`` drew both final databases once the ECO stage had ended (19:40). The frozen one is
-byte-for-byte the picture committed from run p19 (``runs/signoff_p19_frozen.png``).
+``make picture`` drew both final databases once the ECO stage had ended (19:40).
+The frozen one is byte-for-byte the picture committed from run p19
+(``runs/signoff_p19_frozen.png``).
 The ECO database's picture is ``runs/signoff_p20_eco.png``, with the outline and
 SRAM columns of the frozen picture.
 
