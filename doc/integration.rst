@@ -255,9 +255,9 @@ points is cut there, the rest of it is dropped and ``IRQ_STATUS.OVERRUN`` is
 set. ``pt_in_ready`` is low from the last beat of a tile until that tile has
 been sorted, about 4,000 of the roughly 4,500 cycles of each tile in steady
 state, so the binner must buffer or wait through that time. It also stays low
-while ``CTRL.ENABLE`` is 0. When the block wakes from idle, it takes the held
-beat at the third ``core_clk`` edge after the one that samples ``pt_in_valid``,
-at the latest.
+between tiles while ``CTRL.ENABLE`` is 0. When the block wakes from idle, it
+takes the held beat at the third ``core_clk`` edge after the one that samples
+``pt_in_valid``, at the latest.
 
 The NoC bridge must accept each output stream without waiting for progress on
 the other. Both streams are fed from one read of the sorted tile, so a bridge
